@@ -38,11 +38,11 @@ rising edge of ``clk``. All ``cfg_`` signals are on the rising edge of
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable; 0 in functional operation
+     - scan shift enable, 0 in functional operation
    * - ``scan_in``
      - in
      - 20
-     - scan chain inputs; chains 0 to 3 in the top, 4 + 4p to 7 + 4p in partition p
+     - scan chain inputs, chains 0 to 3 in the top and 4 + 4p to 7 + 4p in partition p
    * - ``scan_out``
      - out
      - 20
@@ -70,7 +70,7 @@ rising edge of ``clk``. All ``cfg_`` signals are on the rising edge of
    * - ``cfg_htrans``
      - in
      - 2
-     - transfer type; only bit 1 is used (NONSEQ and SEQ start a transfer)
+     - transfer type, of which only bit 1 is used (NONSEQ and SEQ start a transfer)
    * - ``cfg_hwrite``
      - in
      - 1
@@ -78,7 +78,7 @@ rising edge of ``clk``. All ``cfg_`` signals are on the rising edge of
    * - ``cfg_hsize``
      - in
      - 3
-     - must be 2 (word); any other size gets an ERROR response
+     - must be 2 (word). Any other size gets an ERROR response
    * - ``cfg_hwdata``
      - in
      - 32
@@ -142,7 +142,7 @@ rising edge of ``clk``. All ``cfg_`` signals are on the rising edge of
    * - ``pool_tdata``
      - out
      - 512
-     - 16 FP32 sums; beat k holds dimension 16k + j in bits ``[32j+31:32j]``
+     - 16 FP32 sums. Beat k holds dimension 16k + j in bits ``[32j+31:32j]``
    * - ``pool_tid``
      - out
      - 5
@@ -164,7 +164,7 @@ A sample is accepted in a cycle with ``idx_tvalid`` and ``idx_tready`` high.
 Samples of one bag carry one bag tag. The bag is closed by the sample with
 ``idx_tlast`` high. Samples of different bags may interleave. A bag tag may be
 used again once the vector of the previous bag with that tag has been issued
-for drain; a sample whose tag belongs to a bag that is closed but not drained
+for drain. A sample whose tag belongs to a bag that is closed but not drained
 waits in the ingress queue, and so holds back every sample behind it.
 
 Nonzero reserved bits ``[63:53]`` are ignored and set ``IRQ_STATUS.FORMAT``.
@@ -178,7 +178,8 @@ failing partition's slice: offset 0 for partitions 0 and 2 and offset 64 for
 partitions 1 and 3, ``mem_arlen = 1``. ``mem_arid`` is the miss-queue entry,
 so at most 64 reads are outstanding and no two outstanding reads share an ID.
 Beats of different reads may return in any order and may interleave beat by
-beat. Beats of one read return in address order.
+beat. Beats of one read return in address order. The address is formed
+modulo 2^40.
 
 ``mem_rready`` is low only while the fill buffer is full, and the fill buffer
 always drains, so every return completes.
@@ -207,7 +208,7 @@ sample's weight times the row value of that dimension.
   infinity.
 - Sums are FP32 with round to nearest even. A subnormal sum becomes zero of
   the same sign.
-- The first sample of a bag writes its product; later samples add to the
+- The first sample of a bag writes its product, and later samples add to the
   sum. An empty dimension sum is never seen, because every bag holds at
   least one sample.
 - A NaN input, infinity times zero, and the sum of infinities of opposite
@@ -235,7 +236,8 @@ Registers
 Every register is 32 bits, on a word address. An access with ``cfg_hsize``
 other than 2, or to an address not listed, gets an ERROR response and has no
 effect. Fields not listed read as zero and ignore writes. Every access takes
-wait states, because it crosses into the ``clk`` domain. While the core
+wait states, because it crosses into the ``clk`` domain, and completes
+within 24 ``hclk`` cycles of its address phase. While the core
 domain is in reset (``rst_n`` low, or its synchronizer and tag sweep not yet
 done), every access gets an ERROR response and a write has no effect.
 
@@ -254,7 +256,7 @@ done), every access gets an ERROR response and a write has no effect.
      - ``CTRL``
      - RW
      - [0] ``STOP``: hold ``idx_tready`` low. [8] ``HASH_APPLY``: write 1 to
-       load the staged hash matrix; reads 1 until done
+       load the staged hash matrix. Reads 1 until done
    * - 0x008
      - ``STATUS``
      - RO
@@ -265,7 +267,7 @@ done), every access gets an ERROR response and a write has no effect.
    * - 0x00C
      - ``ROW_BASE_LO``
      - RW
-     - [31:7] row base address bits 31 to 7; [6:0] read as 0
+     - [31:7] row base address bits 31 to 7. [6:0] read as 0
    * - 0x010
      - ``ROW_BASE_HI``
      - RW
@@ -291,8 +293,10 @@ done), every access gets an ERROR response and a write has no effect.
    * - 0x024
      - ``LOCK_CMD``
      - RW
-     - write [1:0]: 1 lock, 2 unlock. Read: [0] ``BUSY``, [6:4] result of
-       the last command (0 done, 1 not resident, 2 refused)
+     - write [1:0]: 1 lock, 2 unlock, 0 and 3 no command. A write while
+       ``BUSY`` is set has no effect. Read: [0] ``BUSY``, [6:4] result of
+       the last command (0 done, 1 not resident, 2 refused). The command
+       takes ``LOCK_ID`` as it was when the command was written
    * - 0x028
      - ``PARITY_COUNT``
      - RO
@@ -305,7 +309,8 @@ done), every access gets an ERROR response and a write has no effect.
      - ``INJECT``
      - RW
      - [0] ``ONCE``: the next slice written in the chosen partition gets
-       parity bit 0 of its first word inverted; clears itself when used.
+       one parity bit inverted (bit 16 of data SRAM 0, written by the first
+       beat of the slice), and clears itself when used.
        [1] ``ALWAYS``: every such slice. [3:2] partition. [4] ``MATCH``:
        only slices of ``INJECT_ID``
    * - 0x034
@@ -315,7 +320,7 @@ done), every access gets an ERROR response and a write has no effect.
    * - 0x040 + 4i
      - ``HASH_ROW`` i, i = 0 to 5
      - RW
-     - [25:0] staged row i of the hash matrix H; reset value 0
+     - [25:0] staged row i of the hash matrix H, reset value 0
 
 Hash
 ----
@@ -346,8 +351,11 @@ Each partition checks the parity of every slice that it reads and reports on
 ``sts_``. A sample with an error in partition p is refetched (the half row of
 p) and applied again in p only, reading the rewritten slice. After
 ``RETRY_LIMIT`` failed retries of one sample, the row is retired: its tag word
-gets valid clear and lock set, the sample is applied from the fetched beats,
-``RETIRED`` is set, and the way is never chosen again until the next sweep.
+gets valid clear and lock set, the sample is applied in p from the fetched
+beats, ``RETIRED`` is set, and the way is never chosen again until the next
+sweep. Other samples of that ID waiting in the same miss entry need every
+partition's slice, so the whole row is then fetched and they are applied in
+bypass.
 A miss in a set with no replaceable way is served in bypass: the row is held
 in the fill buffer and every waiting sample is applied from it, without an
 install.
@@ -361,25 +369,25 @@ Ordering where requests meet
    * - case
      - outcome
    * - hit and install of the same way
-     - a hit issued before the install reads the old row; the way is
+     - a hit issued before the install reads the old row. The way is
        reserved, so no hit can reach a way during its fill
    * - duplicate IDs in flight
-     - one read; every sample is applied once, in the order in which the
+     - one read. Every sample is applied once, in the order in which the
        samples were accepted
    * - lock against a miss in flight for that ID
-     - result 1 (not resident); nothing changes
+     - result 1 (not resident), and nothing changes
    * - bag tag reuse
-     - the new bag's samples wait until the old bag's drain is issued; the
+     - the new bag's samples wait until the old bag's drain is issued. The
        new bag starts from zero in every partition
    * - parity refetch against a fill of the same set
-     - the refetched way stays reserved and cannot be a victim; a way stays
+     - the refetched way stays reserved and cannot be a victim. A way stays
        out of victim choice until every hit and replay issued to it has
        reported
    * - AHB access during a core reset
      - ERROR response, no effect
    * - hash apply during traffic
      - lookups stop, outstanding work finishes, then the new matrix applies to
-       every later lookup; no sample is lost or applied twice
+       every later lookup. No sample is lost or applied twice
    * - parity report with the miss queue full
      - cannot happen: a lookup enters only when an entry is free for every
        issued command that may still report an error
@@ -393,15 +401,18 @@ and the pooled stream (AMBA rule), so transfers in flight are discarded at
 both ends. While ``rst_n`` is low and until the tag sweep ends,
 ``idx_tready``, ``mem_arvalid``, ``mem_rready`` and ``pool_tvalid`` are low.
 Configuration registers take their reset values. The sweep takes 64 cycles
-and starts two cycles after ``rst_n`` rises; ``idx_tready`` may rise in
-cycle 70 after the release.
+and starts after the reset synchronizer releases, two or three cycles after
+``rst_n`` rises. ``idx_tready`` rises no later than 80 ``clk`` cycles after
+``rst_n`` rises, and register accesses are answered normally from then on.
 
 ``hrst_n`` resets only the AHB-Lite side and the request half of the crossing.
-The core keeps running with its last configuration. A register write in
+The core keeps running with its last configuration. ``cfg_irq`` is low while
+``hrst_n`` is low and shows the core's interrupt state again within 8
+``hclk`` cycles after it rises. A register write in
 flight when either reset is asserted either completes whole or is dropped.
 
 Minimum lengths: ``rst_n`` low for at least 8 ``clk`` cycles and 4 ``hclk``
-cycles; ``hrst_n`` low for at least 4 ``hclk`` cycles and 4 ``clk`` cycles.
+cycles, and ``hrst_n`` low for at least 4 ``hclk`` cycles and 4 ``clk`` cycles.
 
 To reset the core alone without losing work, software stops the index DMA at
 a point where every started bag has sent its last sample, waits until those
@@ -424,7 +435,7 @@ core reset, sampled on ``clk``.
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - core clock; synchronous reset, active low
+     - core clock, and the synchronous reset, active low
    * - ``part_id``
      - in
      - 2
@@ -492,7 +503,7 @@ core reset, sampled on ``clk``.
    * - ``cmd_fill_inject``
      - in
      - 4
-     - invert parity bit 0 of the first word written, per partition
+     - invert the parity bit of value 0 (bit 16) in the lowest data SRAM written by this beat, per partition
    * - ``cmd_fill_data``
      - in
      - 256
@@ -551,7 +562,7 @@ cycles (4 with four lanes). A partition reports every row command whose
 ``cmd_mask`` bit it holds on ``sts_`` exactly ``STS_LATENCY`` = 3 cycles after
 the command was on ``cmd_``. An apply with a parity error changes nothing in
 that partition. An apply whose bag slot is not open in the partition writes
-the product and opens the slot; otherwise it adds.
+the product and opens the slot. Otherwise it adds.
 
 ``cmd_drain`` may come alone or with a row command. The top sends it with a
 row command only when that command is the first command of its bag on the

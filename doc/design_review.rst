@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Rows DR-1 to
+DR-15 come from that review, and rows R2-1 to R2-6 from a second review of the
+changed plan. Each adopted fix is part of the chapter Specification. A test or
+run marked planned has not been written or run yet, and the mark is removed
+when it lands and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-1
+     - A bag's first sample misses and a later one hits. The hit adds to the
+       sum left in the slot by an earlier bag, and the replay then overwrites
+       the total (3.0 left over, samples 2.0 and 5.0, result 2.0 instead of
+       7.0). A first sample dropped for a parity error does the same.
+     - high
+     - An open bit per bag slot in each partition, set by the first command
+       applied there and cleared by the drain. No first flag on the bus.
+     - Planned: ``test=interleave``, ``test=parity`` (error on a first
+       sample), message model under ``make model``.
+   * - DR-2
+     - Tag valid and lock bits sit in SRAMs that reset leaves as they were.
+       After power-up or a core reset, garbage or stale words hit, and old
+       rows alias under the reset hash matrix.
+     - high
+     - Tag sweep after each release of ``rst_n`` and each hash apply, with
+       ``idx_tready`` low. SRAM enables held low in shift.
+     - Planned: four-state Icarus simulation with a sample in the first ready
+       cycle, ``test=core_reset``, ``test=rehash``.
+   * - DR-3
+     - ``rst_n`` alone with 64 reads outstanding. A new miss reuses ARID 0 and
+       takes the old burst's beats as its row. A reset between pooled beats
+       leaves a fragment at the consumer.
+     - high
+     - ``rst_n`` is the reset of the core domain and of the other ends of its
+       streams and read port. A stop bit and idle status let software quiesce
+       the unit before resetting it alone.
+     - Planned: ``test=core_reset`` (memory model and sink reset with it),
+       ``test=stop``.
+   * - DR-4
+     - A parity refetch for row X in way 1 returns after a fill of Y has taken
+       way 1. Y's way then holds X's slice with good parity.
+     - high
+     - The way of a sample under refetch stays reserved until the refetch
+       completes, and a reserved way is never a victim.
+     - Planned: ``test=parity`` with misses to the same set during the
+       refetch, message model.
+   * - DR-5
+     - Three ways of a set locked and the fourth retired. The next miss to the
+       set finds no victim, its bag never drains and the unit stalls.
+     - high
+     - A lock that would leave no replaceable way is refused. A set left
+       without one by retirement is served in bypass from the fill buffer.
+     - Planned: ``test=locks``, ``test=retire``, message model.
+   * - DR-6
+     - Three ways of a set locked, and misses A and B both need way 3. B's
+       fill overwrites way 3 while A's merged replays are still queued, so
+       they read B's row.
+     - high
+     - The victim is chosen and reserved when the read is issued and stays
+       reserved until the last replay of its entry has been issued.
+     - Planned: message model (each application reads the row of its ID),
+       ``test=locks`` with returns two cycles apart.
+   * - DR-7
+     - The memory returns the first beat of 17 outstanding reads. The fill
+       buffer fills with partial rows, ``mem_rready`` falls and no row can
+       complete.
+     - high
+     - Every beat has a destination at issue, the fill buffer always drains,
+       and beats go straight to the command bus when it has room.
+     - Planned: ``test=interleave`` (first beat of each read first, 64
+       distinct misses, also at 100% misses).
+   * - DR-8
+     - Under a sustained stream a hit queues behind the lanes, and a full
+       ingress queue adds about 1,000 cycles, so 16 cycles from acceptance
+       cannot hold.
+     - high
+     - Latency counts from entry into the lookup pipeline, and the pipeline
+       takes a sample only when its lane slot is free.
+     - Planned: ``make latency`` over all bench runs, including
+       ``test=workload``.
+   * - DR-9
+     - A drain waited for room for four beats in the output FIFO, a 12-cycle
+       round trip, so one-sample bags ran at 83 rows per 1,000 cycles.
+     - medium
+     - The chains stream through two-entry skid buffers. The drain credit of
+       R2-1 is four whole vectors, sized to the round trip.
+     - Planned: ``test=single`` (one-sample and two-sample bags),
+       ``test=workload``.
+   * - DR-10
+     - Both chains had to reach all bits of the 512-bit output in the 12 um
+       east strip, about 518 crossings against about 519 free tracks.
+     - high
+     - Dimensions are interleaved so the north row gives the low and the south
+       row the high 256 bits of each beat, each on one half of the edge.
+     - Planned: top global route with no overflow in the east strip,
+       ``make check-floorplan`` (pin sides).
+   * - DR-11
+     - With two lanes the last accumulator write landed in cycle 17, and the
+       address bag x 4 + step ran into the next bag.
+     - high
+     - The command register drives the channel straight into the partition
+       input register. Two lanes use one file each at bag x 4 + step / 2 with
+       the write mask.
+     - Planned: ``make latency`` for each ``LANES`` value, all bench runs
+       with ``LANES`` = 2.
+   * - DR-12
+     - The typical-only SRAM views took only the 10% derate, and all
+       SRAM-launched paths missed the 5% aging (about 11 ps).
+     - medium
+     - The grade writes 1.15 late and 0.90 early on those views.
+     - Planned: ``make check-grade``, register-file path in sign-off timing.
+   * - DR-13
+     - The locked cell counts of 46,000 and 36,000 let the size check pass
+       three times the estimates, which the floorplan could not hold.
+     - medium
+     - Not adopted. The count is a ceiling by rule, the floorplan check holds
+       the partitions at 52%, and the plan is corrected at the first
+       synthesis.
+     - Planned: ``make check-floorplan`` (utilization), cell count of the
+       first synthesis.
+   * - DR-14
+     - At about 3 W/mm2 the top grid dropped 2.4% to 5% with bumps 50 um
+       apart, over its share of 2%.
+     - medium
+     - Split changed to 0.75% per partition and 2.25% in the top. Bump sites
+       at most 40 um apart per rail, feed spread over the pad width.
+     - Planned: ``signoff run --only power,ir`` at both levels.
+   * - DR-15
+     - Sign-off judges the 40 ps clock slew at the typical corner only, where
+       38 ps becomes about 56 ps at the slow corner.
+     - medium
+     - The grade sets 40 ps on clock nets in the SDC at every corner.
+     - Planned: ``make check-grade``, sign-off electrical check at both
+       corners.
+   * - R2-1
+     - ``pool_tready`` stays low while bags keep completing. The chains fill,
+       a later drain has no room in the partition, and its sums are lost
+       after the slot is cleared.
+     - high
+     - A drain is issued only against a whole-vector credit in every
+       partition (``DRAIN_CREDITS``), returned when ``ebu_out`` sends
+       ``pool_tlast``.
+     - Planned: ``test=backpressure``, message model.
+   * - R2-2
+     - Sample A fails parity in one partition and waits for its refetch.
+       Sample B of the same ID merges into that entry. With one mask per
+       entry, B is applied in one partition only, or A twice in the others.
+     - high
+     - Each waiting sample carries a 4-bit partition mask beside the
+       payload SRAM.
+     - Planned: ``test=parity``, message model.
+   * - R2-3
+     - A miss takes way 1 as its victim while a hit on way 1 has not reported
+       yet. The hit then reports an error, and the refetch writes the old
+       ID's slice into the way of the new row.
+     - high
+     - A way stays out of victim choice until every hit and replay issued to
+       it has reported parity.
+     - Planned: ``test=parity``, message model.
+   * - R2-4
+     - A hash apply sweeps the tags while a fill is outstanding. The fill
+       then installs its row at the set of the old matrix, where another ID
+       maps under the new matrix and hits on the wrong row.
+     - high
+     - A hash apply stops lookups, finishes all misses, replays and reports,
+       then loads H and sweeps.
+     - Planned: ``test=rehash``, message model.
+   * - R2-5
+     - A hit reports a parity error while all 64 miss-queue entries are in
+       use. The sample has no entry to wait in for its refetch, so it is lost
+       or the report path stalls.
+     - high
+     - Every issued hit or replay holds a miss-queue entry until its report
+       returns, and a lookup waits when none can be reserved.
+     - Planned: ``test=parity`` with the queue full, message model.
+   * - R2-6
+     - Software sets ``CTRL.STOP`` in the middle of a bag. The bag never
+       closes and ``STATUS.IDLE`` never comes, and a reset then loses the
+       samples already sent.
+     - medium
+     - The stop sequence requires the index DMA to stop at a bag boundary
+       (chapter Integration notes).
+     - Planned: ``test=stop``.

@@ -1,0 +1,854 @@
+Specification
+=============
+
+LATEEN-EBU is the embedding-bag lookup and pooling unit of a recommendation
+inference accelerator, which carries eight of them, one at each HBM stack's
+network-on-chip port. Sparse IDs arrive with a BF16 weight and a bag tag on a
+64-bit stream. The top level hashes each ID, looks it up in a 256-row hot-row
+cache, fetches a missing 128-byte row over a 256-bit AXI4 read port and sends
+hits, fills and drains to four identical partitions on one command bus.
+Each partition owns 16 of a row's 64 BF16 dimensions, multiplies them by the
+sample's weight and accumulates them in FP32 into one of 32 bag slots. A
+finished bag leaves as four 512-bit beats on the pooled stream to the dense
+MLP engine. The unit is built on ASAP7 at 800 MHz for the long-life grade,
+which covers seven years of continuous data-center load.
+
+Ports, registers and the FP32 rules are given in the chapter Interface. The
+arithmetic (exact products, flush to zero, round to nearest even, NaN rules
+and the bound on a bag's difference from an in-order sum) is stated once, in
+its section Arithmetic.
+
+Levels and names
+----------------
+
+The design has two levels. These names are used in the locked limits and
+throughout the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - sign-off configuration
+   * - top
+     - ``ebu_top``
+     - 1
+     - ``signoff/ebu_top.toml``
+   * - partition
+     - ``ebu_partition``
+     - 4 (``u_part0`` to ``u_part3``)
+     - ``signoff/ebu_partition.toml``
+
+The modes are ``func`` and ``shift``. The core clock is ``clk`` (1.25 ns) and
+the AHB-Lite clock is ``hclk`` (2.5 ns), asynchronous to ``clk``. In
+``shift`` both clocks run at 10 ns.
+
+The top-level ports are grouped by prefix: ``idx_`` (index stream), ``cfg_``
+(AHB-Lite slave and interrupt), ``mem_`` (row fetch) and ``pool_`` (pooled
+vectors). Signals keep their AMBA names after the prefix. No other top-level
+port may begin with these prefixes, because the locked port budgets match by
+prefix.
+The resets ``rst_n`` and ``hrst_n`` are asynchronous inputs and must not match
+a budget prefix. The partition ports are grouped as ``cmd_`` (command bus from
+the top), ``sts_`` (parity reports to the top), ``chain_in_`` and
+``chain_out_`` (drain chain).
+
+Top-level units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - memories
+   * - ``ebu_ingress``
+     - stream slave, 256-sample ingress queue with a bypass when it is empty
+     - 2 x 256x34, one 68-bit word a sample
+   * - ``ebu_hash``
+     - set index from the ID and the hash matrix H
+     - none
+   * - ``ebu_tag_pipe``
+     - four-way lookup, hit way, victim choice, lock bits
+     - 4 x 64x28 (26-bit tag, valid, lock)
+   * - ``ebu_miss_queue``
+     - 64 outstanding rows in a CAM keyed by ID, waiting samples in linked
+       lists
+     - 1 x 64x28 (weight 16, bag 5, last 1, next 6)
+   * - ``ebu_fetch``
+     - AXI4 read master, fill buffer as an elastic store between
+       ``mem_rdata`` and the command bus
+     - 1 x 64x256 (64 beats, 16 rows)
+   * - ``ebu_dispatch``
+     - orders hits, fill beats, replays, refetches and drains onto the
+       command bus, tracks bag completion, parity reports and drain credits
+     - none
+   * - ``ebu_out``
+     - joins the two 256-bit drain chains into one 512-bit beat, skid buffer,
+       ``pool_`` master in the east strip
+     - none
+   * - ``ebu_cfg``
+     - AHB-Lite slave, registers, clock crossing, interrupt
+     - none
+
+The set index is ``ID[5:0]`` XOR (H x ``ID[31:6]``) over GF(2), where H is a
+programmable 6 x 26 matrix, and the tag is ``ID[31:6]``. Since the tag alone
+fixes the XOR term, any H maps IDs one to one onto (set, tag). Software may
+therefore program any matrix, and a 26-bit tag is exact. The micro-architecture
+of these units is described in the chapter Control.
+
+Lookup pipeline and hit latency
+-------------------------------
+
+A hit must update its accumulator no later than 16 ``clk`` cycles after it is
+accepted. Because the ingress queue must hold 256 samples, and a queued sample
+waits for the lanes under a sustained stream, cycle 0 is the cycle in which
+the sample enters the lookup pipeline. That is the stream handshake when the
+queue is empty (the bypass path) and the queue read otherwise. The budget runs
+to the last accumulator write of the row in every partition.
+
+The pipeline takes a sample only when the lane slot that the sample will need
+is free, and replays take their slots the same way. A hit is therefore never
+stalled once it has entered. In the table, a memory read in cycle n presents
+the address, and the data is used in cycle n + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - stream handshake or queue read, sample registered
+   * - 1
+     - queue bypass, hash
+   * - 2
+     - tag SRAM read
+   * - 3
+     - tag compare, hit way, dispatch into the command register
+   * - 4
+     - command bus through the channel into the partition input register
+   * - 5
+     - data SRAM read (all eight)
+   * - 6
+     - parity check, product of weight and value, accumulator read of step 0
+   * - 7 to 8
+     - FP32 add, two stages
+   * - 9 to 12
+     - accumulator writes of steps 0 to 3 (9 to 16 with two lanes)
+
+With four lanes the last write lands in cycle 12, which leaves four cycles of
+margin. With two lanes it lands in cycle 16 and leaves none. A register stage
+added later, for example on the command bus in the channel, is paid from this
+margin, and the two-lane build has none to pay with. The hit-latency monitor
+(``make latency``) takes the maximum over all hits of all bench runs,
+including the sustained workload with its replays, for each value of
+``LANES``.
+
+Throughput and the sustained workload
+-------------------------------------
+
+Each applied sample, hit or replay, takes one row slot of ``SLOT_CYCLES`` = 16
+/ ``LANES`` cycles, because each lane takes one of the partition's 16
+dimensions a cycle. The ceiling is therefore 250 rows per 1,000 cycles with
+four lanes and 125 with two. The testbench prints ``FIGURE rows_per_kcycle N``
+for the sustained workload, and the locked floor is 125. With four lanes the
+design must reach 240 on bags of 32 samples or more, and stay at or above 125
+on bags of one sample. The 240 goal is stated in the project's configuration.
+
+A drain rides on the first row command of a bag when one is ready
+(``cmd_drain`` beside the row command), so it costs no row slot. A drain that
+finds no such command goes alone and takes one slot, because it uses the
+accumulator read port in all four steps. In the worst case each bag of 32
+samples pays for one lone drain, which gives 250 x 32 / 33 = 242 rows per 1,000
+cycles and keeps the 240 goal. Slots are also lost to parity replays and to
+lookups replayed after an install, both rare in the workload. One-sample bags
+have a first command in each slot. Their drains ride, and their limit is the
+drain credit loop given under Partition.
+
+With two lanes the ceiling equals the floor. The floor then holds only while
+no slot is lost, and a lone drain taking a slot for each bag of 32 samples
+would give 121.
+
+The sustained workload is defined as follows. The chapter Testbench gives how
+the bench generates it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - ``test=workload``
+     - ``test=single``
+   * - bag sizes
+     - 32 to 64 samples, uniform
+     - 1 sample, then 2 samples
+   * - bags interleaved
+     - up to 8 open at once
+     - up to 8 open at once
+   * - IDs
+     - 80% from a hot set of 128 IDs and 20% new IDs, aiming at a hit rate
+       of about 75%
+     - same
+   * - memory latency
+     - 100 to 130 cycles per read, beats of different reads interleaved
+     - same
+   * - ``pool_tready``
+     - always high
+     - always high
+   * - measured
+     - ``rows_per_kcycle`` over 20,000 cycles after 2,000 cycles of warm-up
+     - same
+
+The latency range needs at most 130 / 4 = 33 reads outstanding even at 100%
+misses, well within the 64 entries of the miss queue.
+
+Cache, miss and fill rules
+--------------------------
+
+The cache holds read-only data and needs no coherence. The lookup pipeline does
+read tag state that installs write later, and the rules below make sure that a
+sample is applied exactly once in each partition, from the row of its ID. They
+are checked by the two Murphi models under ``make model``, described in the
+chapter Protocol models.
+
+Lookup and miss
+~~~~~~~~~~~~~~~
+
+- A miss looks up the miss-queue CAM. A match appends the sample to that
+  entry's list, and no second read is issued. Otherwise a new entry is
+  allocated.
+- An issued hit or replay holds a miss-queue entry until its parity report
+  returns, so that an error always finds an entry to refetch into. A lookup
+  waits when no entry can be reserved for it, and a full queue stalls
+  ingress.
+- Each waiting sample carries a 4-bit partition mask, held beside the payload
+  SRAM (64 x 4 flops, since the 28-bit payload word is full). A sample merged
+  into a parity refetch's entry is then applied in all partitions, while the
+  refetched sample is applied only in the failing one.
+
+Victim choice and reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The victim way is chosen when the read is issued, and from then on the way
+  is reserved. It is invalid, matches no lookup and cannot be chosen again. It
+  stays reserved until the last replay of its entry has been issued, and again
+  while a parity refetch for it is outstanding.
+- A way stays out of victim choice until every hit and replay issued to it
+  has reported parity. Otherwise a late error would refetch one ID's slice
+  into a way that already holds another ID.
+- A victim is never locked, retired or reserved. A miss whose set has no such
+  way waits in the miss queue until one is released.
+
+Fill and install
+~~~~~~~~~~~~~~~~
+
+- Each returning beat has a destination when its read is issued (a reserved
+  way, or a fill-buffer row reserved for bypass). ``mem_rready`` therefore
+  falls only while the fill buffer is full, and the buffer always drains, even
+  when the memory interleaves the beats of many reads.
+- A beat goes from ``mem_rdata`` straight onto the command bus when the bus
+  has room, and into the fill buffer otherwise. No fill half is sent to a
+  partition in a cycle in which that partition's data SRAMs are read.
+- An install writes the tag and valid bit after the row's last beat has been
+  written in all four partitions. In that cycle the lookup of the set is
+  blocked, and a lookup that was already past the tag read is replayed. No two ways of
+  a set ever hold the same tag.
+
+Replay and order
+~~~~~~~~~~~~~~~~
+
+- Replays leave in list order. All partitions see the commands on the bus in
+  the same order and apply them in that order.
+- A hit issued before an install of the same way reads the old row.
+
+Bags and drains
+~~~~~~~~~~~~~~~
+
+- A bag slot opens with its first sample and closes with ``idx_tlast``. Its
+  vector is drained when all its samples have been applied in all partitions. A
+  sample whose bag slot is closed but not yet drained waits at the head of the
+  ingress queue.
+- Each partition keeps an open bit for each bag slot. The first command that
+  it applies to the slot sets the bit at the accumulator-read stage and writes
+  its product, later commands add, and the drain clears the bit. A command
+  dropped for a parity error sets nothing. No first flag travels on the bus,
+  so the order in which partitions apply a bag's samples does not matter.
+- A drain is issued only against a whole-vector credit. The top holds
+  ``DRAIN_CREDITS`` = 4 credits and gets one back when ``ebu_out`` sends
+  ``pool_tlast``. A stalled pooled stream then fills the drain buffers without
+  losing a vector.
+- Pooled vectors leave in the order in which bags complete. Within a bag the
+  order of additions is free.
+
+Hash-matrix apply and locks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``CTRL.HASH_APPLY`` stops lookups, lets all misses, replays and parity
+  reports finish, then loads H and sweeps the tags. No tag of the old matrix
+  survives, and no fill lands after the sweep.
+- The tag SRAMs are swept after each release of ``rst_n`` and after each
+  hash apply. All four are written with valid and lock clear in 64 cycles,
+  with ``idx_tready`` low. A tag word with valid clear and lock set marks a
+  retired row.
+- A lock that would leave a set with no way that could ever be replaced
+  (locked or retired) is refused with result 2.
+
+Parity detect-and-retry
+-----------------------
+
+The recovery follows the rollback recovery of the reference report on
+dependable adaptive computing systems (section 4.2.2). The row in memory is
+the checkpoint, an error found at a read causes a reload and a retry, and
+after a set number of failed retries the fault is taken as permanent.
+
+Each partition checks the 16 parity bits of each slice that it reads in cycle
+6 and reports on ``sts_`` exactly ``STS_LATENCY`` = 3 cycles after the command
+was on ``cmd_``. A command with an error changes nothing in that partition.
+The top then takes these steps:
+
+1. The sample enters the miss queue with a mask naming only the failing
+   partition, and its way is reserved.
+2. The two 32-byte beats that hold that partition's slice are fetched
+   (``mem_arlen`` 1), and the partition rewrites its slice with fresh parity.
+3. The sample is replayed for that partition alone and reads the data SRAM
+   again. This is the retry. The other partitions do not apply it twice.
+4. After ``RETRY_LIMIT`` failed retries of one sample (2 after reset), the
+   row is retired. Its tag word gets valid clear and lock set, the sample is
+   applied from the fetched beats in the fill buffer, ``IRQ_STATUS.RETIRED``
+   is set and ``cfg_irq`` is raised if enabled. The way stays out of use until
+   the next sweep.
+
+Samples merged into the entry of a retired row may need slices of other
+partitions. The entry then fetches the missing half of the row into the fill
+buffer before they are applied. A set left without a replaceable way by
+retirement is served in bypass. The row is held in a fill-buffer row reserved
+at issue, and each replay carries its beats, without an install.
+
+The testbench reaches this path through the ports. ``INJECT`` inverts a parity
+bit in the next slice (or every slice) written in a chosen partition.
+
+Partition
+---------
+
+Each partition holds eight 256x34 data SRAMs, two 128x64 1R1W accumulator
+register files and ``LANES`` lanes. ``LANES`` is a constant of ``ebu_pkg`` (4
+planned, 2 accepted) and is never overridden at instantiation. The slice
+layout, command timing and drain chain are given in the chapter Interface,
+section Partition ports.
+
+Partition p owns dimensions 8 x (p div 2) + 32 x (p mod 2) and the seven above
+it, and the same sixteen further on. The north row (partitions 0 and 1) thus
+holds the low half and the south row (2 and 3) the high half of each pooled
+beat. A fetched beat is split between one north and one south partition, and
+each half writes four of the eight data SRAMs.
+
+With four lanes, lane k owns data SRAMs 2k and 2k + 1 and takes one dimension
+a cycle. A row takes four cycles. Lanes 0 and 1 share register file 0, and
+lanes 2 and 3 share register file 1. A word holds two FP32 sums at address
+bag x 4 + step. With two lanes, lane k owns register file k at address
+bag x 4 + step / 2 and writes one half of the word through the write mask.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+A bag's next row reaches the same accumulator word four cycles later. The
+write of step s lands in cycle 9 + s, and the next row reads that word in
+cycle 10 + s. The register file returns the old word only for a read in the
+same cycle as the write, so the loop closes without a bypass. The FP32 add
+has two register stages (cycles 7 and 8), and its normalization, rounding and
+flush to zero run in the write-back cycle in front of the register-file write
+port, without a further register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+     - fixed cost (ps)
+     - left for logic (ps)
+   * - 7
+     - register-file data, first add stage
+     - 35 uncertainty, 251 register-file clock-to-output, 20 setup
+     - about 940
+   * - 8
+     - second add stage
+     - 35 uncertainty, 75 flop clock-to-output, 20 setup
+     - about 1,120
+   * - 9
+     - normalization, rounding, flush, write-back
+     - 35 uncertainty, 75 flop clock-to-output, 50 register-file setup
+     - about 1,090
+
+That is about 3,150 ps, or about 70 gate levels at roughly 45 ps a level
+after derate. The flop figures are LVT values at the slow corner with the
+grade's derate, and the register-file figures are estimates from its
+typical-only view. If the add needs a third register stage, the write moves
+to the cycle of the next read. Forwarding from the adder output is then added,
+and the latency budget loses one cycle of margin with four lanes and cannot
+hold with two.
+
+Drain and credits
+~~~~~~~~~~~~~~~~~
+
+A drain reads the bag slot's sums (zero if the slot is not open), clears the
+open bit and puts two 256-bit beats into the partition's drain buffer. The
+drain buffer holds ``DRAIN_CREDITS`` vectors, which is 4 x 512 = 2,048 bits a
+partition. Partitions 1 and 3 send their two beats to partitions 0 and 2,
+which send their two beats first and then forward the upstream two. Each
+chain output is a two-entry skid buffer with a registered ready, and the
+chains stream with no credit of their own.
+
+The credit count follows from the loop between a drain on the command bus and
+its credit coming back to ``ebu_dispatch``. The estimate below counts from
+the command register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - drain in the command register
+   * - 1
+     - partition input register
+   * - 3 to 6
+     - accumulator reads of steps 0 to 3
+   * - 7
+     - last word read, drain buffer written
+   * - 8 to 11
+     - four beats leave partitions 0 and 2 on the chains
+   * - 9 to 12
+     - four pooled beats, ``pool_tlast`` in cycle 12
+   * - 13 to 15
+     - credit back through the east strip and the central channel
+
+A credit that is back in cycle 15 can be spent by a drain in cycle 16. Each
+credit thus serves one drain every 16 cycles. The pooled stream carries one
+vector every four cycles at most, and 16 / 4 = 4 credits keep that rate with
+one-sample bags. At the floor of one row every eight cycles, 4 credits cover a
+loop of 32 cycles. The RTL sets the real loop, and ``test=single`` measures the
+result.
+
+Memories
+--------
+
+The unit holds 48 macros. Sizes and areas are those of the kit's LEF and
+Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - size (um)
+     - area (um2)
+     - top
+     - each partition
+     - total
+   * - ingress queue
+     - ``fakeram7_256x34``
+     - 8.93 x 42.0
+     - 365.5
+     - 2
+     -
+     - 2
+   * - tags
+     - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 75.2
+     - 4
+     -
+     - 4
+   * - miss payload
+     - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 75.2
+     - 1
+     -
+     - 1
+   * - fill buffer
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1,517.4
+     - 1
+     -
+     - 1
+   * - cached slices
+     - ``fakeram7_256x34``
+     - 8.93 x 42.0
+     - 365.5
+     -
+     - 8
+     - 32
+   * - accumulators
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 275.2
+     -
+     - 2
+     - 8
+   * - total
+     -
+     -
+     -
+     - 8
+     - 10
+     - 48
+
+The kit ships no usable behavioural model for ``fakeram7_64x28``,
+``fakeram7_64x256`` and ``fakeregfile_128x64``. The project writes one for
+each under ``models/`` and names it in ``[[macro]]``. Each macro sits behind
+a wrapper in ``rtl/lib/``, which holds the chip enable low while ``scan_en``
+is high.
+
+The kit's SRAM views are typical-only (0.7 V, 25 C) and give 218 ps
+clock-to-output and 50 ps setup for all four macros. The grade adds 10% for
+the missing corners and 5% for aging. The figures below rest on those views
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - view
+     - late (x 1.15)
+     - early (x 0.90)
+   * - clock-to-output
+     - 218 ps
+     - 251 ps
+     - 196 ps
+   * - setup
+     - 50 ps
+     - 50 ps
+     -
+
+A stage that starts at a macro output thus keeps about 940 ps for logic at
+the slow corner, and a stage that ends at a macro input about 1,090 ps.
+
+Floorplan
+---------
+
+The die is about 370 um by 190 um, long side north. The partitions sit in two
+rows of two, east of a top column. The south row is mirrored about the x axis
+(MX), so that both rows face a central horizontal channel.
+
+::
+
+    north: mem_ over the top column
+   +----------+-----------------+--+-----------------+--+
+   | top      | u_part1 (R0)    |  | u_part0 (R0)    |  |
+   | column   |  chain -> east  |  |  chain -> east  |e |
+   | fetch,   +-----------------+--+-----------------+a |
+   | tags,    | central channel: cmd_ east, sts_ west s |-> pool_
+   | miss q., +-----------------+--+-----------------+t |
+   | ingress, | u_part3 (MX)    |  | u_part2 (MX)    |  |
+   | cfg      |  chain -> east  |  |  chain -> east  |  |
+   +----------+-----------------+--+-----------------+--+
+    west: idx_, cfg_, clk, hclk, resets, scan
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - planned size
+     - contents
+   * - partition
+     - about 140 x 87 um, 52% utilization
+     - data SRAMs in a row on the edge away from the channel, lanes under
+       their SRAM pairs, register files toward the channel, drain chain
+       across the middle, clock pin at the middle of the channel edge
+   * - top column
+     - about 60 x 190 um
+     - fill buffer at the north edge under ``mem_``, ingress queue at the
+       west edge beside ``idx_``, tags and miss queue at the channel mouth,
+       ``hclk`` logic
+   * - channels
+     - 12 um at most (central, between the partition columns, east strip)
+     - command bus repeaters, ``ebu_out`` in the east strip, taps placed by
+       hand where rows are shorter than the tap rule
+
+Each of the four macros has its signal pins on M4 along its west edge. The two
+SRAMs of a lane are placed as a pair with their pin edges facing each other
+(the west one mirrored about the y axis), and the lane logic sits in the
+corridor between them and below them.
+
+Derived sizes
+~~~~~~~~~~~~~
+
+These sizes come from the kit's macro areas and the cell estimates. The first
+synthesis sets the real cell counts, and the plan is corrected then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - result
+   * - partition macros
+     - 8 x 365.5 + 2 x 275.2 um2
+     - 3,474 um2
+   * - partition cells
+     - 23,000 cells x 0.125 um2 (about one cell in six a scan flop of
+       0.36 um2, the rest near 0.08 um2)
+     - 2,875 um2
+   * - partition outline
+     - (3,474 + 2,875) / 0.52
+     - 12,210 um2, about 140 x 87 um
+   * - die width
+     - 60 (top column) + 2 x 140 + 2 x 12 (channels)
+     - 364 um, about 370 um with the core margin
+   * - die height
+     - 2 x 87 + 12
+     - 186 um, about 190 um with the core margin
+   * - top column
+     - 2 x 365.5 + 5 x 75.2 + 1,517.4 um2 of macros and at most 18,000 x
+       0.125 um2 of cells in 60 x 190 um
+     - 43% at most, since part of the top's cells sit in the channels
+
+Channels and buses
+~~~~~~~~~~~~~~~~~~
+
+The command bus is counted from the ``cmd_`` ports of the chapter Interface:
+42 nets of row command, 6 of drain and 276 of fill beat (256 of them data),
+which is 324 nets. Each partition returns 8 ``sts_`` nets, 32 in all. These
+356 nets run east and west in the central channel, where 12 um holds about 770
+horizontal tracks on M2, M4 and M6, and each partition has its ``cmd_`` and
+``sts_`` pins on its channel edge. The command register drives the channel
+straight into the partition input registers with repeaters only, since a
+channel stage would cost a cycle of the hit-latency margin.
+
+Each drain chain link carries 256 data nets, 5 of bag, 1 of last, a valid and
+a ready, which is 264 nets. The chains run from ``u_part1`` to ``u_part0``
+and from ``u_part3`` to ``u_part2`` across the vertical channel. The north
+chain leaves on the upper half of the east edge as ``pool_tdata[255:0]`` and
+the south chain on the lower half as ``pool_tdata[511:256]``. Neither bus
+crosses the other in the east strip, and none crosses a partition on M7.
+
+The north edge over the top column carries the 321 ``mem_`` pins on 60 um,
+one pin every 0.19 um or about every fourth M5 track. This is the densest pin
+edge of the block.
+
+Layers
+~~~~~~
+
+Partitions route on M1 to M6. The top routes on M1 to M7, and every third M7
+track over the whole die is kept free for the chip's network on chip. M8 and
+M9 carry power only. M7 is vertical, so no top-level signal crosses a
+partition from east to west.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - tree
+   * - ``clk``
+     - 1.25 ns, 800 MHz
+     - 10 ns
+     - from the west edge along the central channel on M6, with M7 drops to
+       the four partition clock pins, and trunks on M5 and M6 inside each
+       partition
+   * - ``hclk``
+     - 2.5 ns, 400 MHz
+     - 10 ns
+     - in the top column only
+
+The top tree is balanced to the partition insertion delay taken from the
+partition views. Flat timing across both levels is run by a script of the
+project, because sign-off times the top against the partition Liberty only.
+
+``clk`` and ``hclk`` are asynchronous. All register accesses cross into the
+``clk`` domain through one four-phase request and acknowledge handshake with
+two-flop synchronizers. The data is held stable while the request is up,
+which makes it a qualified crossing.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``hrst_n`` are asserted asynchronously and released through
+reset synchronizers. The logic behind them uses synchronous reset, because no
+ASAP7 scan flop has an asynchronous reset. The partitions take the top's
+synchronized core reset on their ``rst_n`` and have no asynchronous input.
+The behaviour at the ports and the minimum lengths are given in the chapter
+Interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps running
+     - minimum length covers
+   * - ``rst_n`` alone
+     - every register, queue, bag slot and read in flight of the core domain,
+       the acknowledge half of the crossing and the configuration registers,
+       followed by the tag sweep
+     - the AHB-Lite side, which answers all accesses with ERROR until the
+       sweep ends
+     - 8 ``clk`` cycles for the synchronizer and the registered reset
+       fan-out to the partitions, and 4 ``hclk`` cycles for the AHB side to
+       see the core reset through its synchronizer and close an open
+       handshake
+   * - ``hrst_n`` alone
+     - the AHB-Lite slave and the request half of the crossing
+     - the core, with its last configuration
+     - 4 ``hclk`` cycles for the slave, and 4 ``clk`` cycles for the core
+       side to see the request fall and drop its acknowledge
+
+A register write in flight when either reset is asserted either completes
+whole or is dropped. ``rst_n`` is also the reset of the other ends of the index
+stream, the read port and the pooled stream, as AMBA requires. Transfers in
+flight are discarded at both ends. While ``rst_n`` is low and until the tag
+sweep ends, no ``idx_``, ``mem_`` or ``pool_`` transfer is accepted or
+offered. To reset the core alone without losing work, software quiesces the
+unit first. The sequence is given in the chapter Integration notes.
+
+Scan
+~~~~
+
+Scan uses muxed scan flops stitched by location, four chains in each
+partition and four in the top, 20 chains in all at top-level ports. Clock
+gates are ``ICGx*`` cells behind ``ebu_clock_gate``, with their test enable on
+``scan_en``. SRAMs, clock gates and synchronizers are behind wrappers. Shift
+runs at 100 MHz on both clocks, and a shift simulation through each chain
+checks the stitching.
+
+Power grid and IR drop
+----------------------
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6 over the whole partition. The macros have their supply pins on M4,
+so the M5 straps run across each macro and join it by V4 vias. The top adds
+M8 and M9 straps over the die, joined to the partition M6 pins through V6 and
+V7 stacks that stand only on M7 tracks left to the top, and to the top's M5 and
+M6 straps in the top column and the channels.
+
+The static drop is at most 3% per rail, taking 2 mW for each SRAM. The drops
+of the two levels add, and the limit is split between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.7 V
+   * - partition, from its M6 pins to the cells
+     - 0.75%
+     - 5.25 mV
+   * - top, from the bump sites to the partition pins and the top's cells
+     - 2.25%
+     - 15.75 mV
+   * - total per rail
+     - 3%
+     - 21 mV
+
+With ten SRAMs and the lanes, a partition dissipates on the order of
+3 W/mm2, or about 37 mW over its 12,200 um2, of which 20 mW is in the SRAMs.
+The unit then draws about 180 mW, or about 260 mA per rail at 0.7 V. These are
+estimates. An estimate of the partition grid gave about 0.4%, inside its
+0.75%. An estimate of the top grid with bump sites 50 um apart gave 2.4% to
+5%. The drop in a grid fed from a square array of sites scales with the square
+of the pitch, so sites at most 40 um apart bring that to 1.5% to 3.2%, and the
+upper end is still above 2.25%. Each feed is therefore spread over the pad
+width rather than taken at one point, which lowers the drop next to the site.
+The site grid and pad width are given in the chapter Integration notes. No IR
+run has been made yet. ``signoff run --only power,ir`` at both levels with
+those sources sets the real figures, and if the top misses its share the site
+pitch is reduced.
+
+Long-life grade
+---------------
+
+``flow/grade.tcl`` reads the installed ASAP7 views at build time and writes
+the SDC fragment and the trunk layer setting of each level. It only tightens,
+and never loosens a value that the kit already sets tighter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - made of
+   * - late cell derate
+     - 1.10 at both corners
+     - 5% OCV and 5% aging
+   * - early cell derate
+     - 0.95
+     - 5% OCV
+   * - net derate
+     - 1.05 late, 0.95 early
+     - 5% OCV
+   * - derate on the typical-only SRAM views
+     - 1.15 late, 0.90 early
+     - 10% for the missing corners and 5% aging
+   * - maximum transition
+     - 40 ps on clock nets, 90 ps on data nets
+     - set in the SDC at every corner
+   * - clock trunk layers
+     - M5 and M6 in partitions, M6 and M7 at the top
+     -
+   * - trunk wire on trunk layers
+     - at least 95% of each trunk, reported per layer
+     -
+   * - SLVT share
+     - at most 28% of cells, LVT unrestricted
+     -
+
+The transitions are set in the SDC because sign-off judges clock slew at the
+typical corner only, where a net at 38 ps is about 56 ps at the slow corner. A
+clock trunk is all clock wire above the leaf buffers.
+
+Targets and checks
+------------------
+
+Nothing has been measured yet. The README carries the measured figures as
+runs land.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+     - checked by
+   * - core clock
+     - 800 MHz at SS, 0.63 V, 100 C, hold also at FF, uncertainty 35 ps
+       setup and 10 ps hold
+     - sign-off timing, flat timing script
+   * - AHB-Lite clock
+     - 400 MHz, asynchronous, uncertainty 75 ps setup and 10 ps hold
+     - sign-off timing
+   * - scan shift
+     - 100 MHz on both clocks
+     - sign-off timing in ``shift``, shift simulation
+   * - port budgets
+     - as in the chapter Integration notes
+     - sign-off timing
+   * - hit latency
+     - 16 ``clk`` cycles
+     - ``make latency``
+   * - throughput
+     - floor 125, goal 240 rows per 1,000 cycles
+     - ``test=workload``, ``test=single``
+   * - outline and floorplan
+     - about 2:1, long side north, partitions at 52%, channels at most 12 um,
+       pin edges, macro orientation and keep-outs, M7 reservation
+     - ``make check-floorplan``
+   * - grade
+     - derates and transitions in the SDC as read
+     - ``make check-grade``
+   * - trunk layers
+     - 95% of each trunk
+     - trunk-layer report of each level
+   * - Vt mix
+     - SLVT at most 28%
+     - Vt count on the placed design
+   * - static IR drop
+     - 0.75% partition, 2.25% top
+     - ``signoff run --only power,ir``
+   * - reset
+     - no control output unknown after reset
+     - four-state Icarus simulation
