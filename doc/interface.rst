@@ -235,7 +235,8 @@ Registers
 
 Every register is 32 bits, on a word address. An access with ``cfg_hsize``
 other than 2, or to an address not listed, gets an ERROR response and has no
-effect. Fields not listed read as zero and ignore writes. Every access takes
+effect. Fields not listed read as zero and ignore writes. Every field resets
+to zero unless its reset value is given. Every access takes
 wait states, because it crosses into the ``clk`` domain, and completes
 within 24 ``hclk`` cycles of its address phase. While the core
 domain is in reset (``rst_n`` low, or its synchronizer and tag sweep not yet
@@ -262,7 +263,8 @@ done), every access gets an ERROR response and a write has no effect.
      - RO
      - [0] ``IDLE``: no sample in the unit, no bag open, no read
        outstanding, no vector waiting to leave. [1] ``SWEEP``: tag sweep in
-       progress. [2] ``REHASH``: hash apply in progress. [15:8] open bags.
+       progress. [2] ``REHASH``: hash apply in progress. [15:8] bag slots in use (a
+       sample accepted and the drain not yet issued).
        [22:16] miss-queue entries in use
    * - 0x00C
      - ``ROW_BASE_LO``
@@ -300,7 +302,9 @@ done), every access gets an ERROR response and a write has no effect.
    * - 0x028
      - ``PARITY_COUNT``
      - RO
-     - [15:0] parity errors reported, saturating
+     - [15:0] parity error reports, one for each partition's report of an
+       error (so a row retired after ``RETRY_LIMIT`` failed retries counts
+       1 + ``RETRY_LIMIT``), saturating
    * - 0x02C
      - ``RETIRE_COUNT``
      - RO
@@ -338,7 +342,7 @@ Lock
 
 A lock command looks the ID up. A resident row gets its lock bit set
 (result 0). A row that is not resident, or whose way is reserved for a fill,
-gives result 1 and changes nothing. A lock that would leave its set with no
+gives result 1 and changes nothing, whatever the state of the other ways. A lock that would leave its set with no
 way that can be replaced (three ways locked or retired already) gives
 result 2. Unlock clears the lock bit of a resident row (result 0) or gives
 result 1. A lock command enters the lookup pipeline like a sample, in order
@@ -408,7 +412,8 @@ and starts after the reset synchronizer releases, two or three cycles after
 ``hrst_n`` resets only the AHB-Lite side and the request half of the crossing.
 The core keeps running with its last configuration. ``cfg_irq`` is low while
 ``hrst_n`` is low and shows the core's interrupt state again within 8
-``hclk`` cycles after it rises. A register write in
+``hclk`` cycles after it rises. An access in the first ``hclk`` cycle after
+``hrst_n`` rises is served normally. A register write in
 flight when either reset is asserted either completes whole or is dropped.
 
 Minimum lengths: ``rst_n`` low for at least 8 ``clk`` cycles and 4 ``hclk``

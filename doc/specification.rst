@@ -171,7 +171,7 @@ no slot is lost, and a lone drain taking a slot for each bag of 32 samples
 would give 121.
 
 The sustained workload is defined as follows. The chapter Testbench gives how
-the bench generates it.
+the bench generates it and the exact measuring window.
 
 .. list-table::
    :header-rows: 1
@@ -180,26 +180,32 @@ the bench generates it.
      - ``test=workload``
      - ``test=single``
    * - bag sizes
-     - 32 to 64 samples, uniform
+     - 32 to 64 samples, uniform, one bag after another
      - 1 sample, then 2 samples
-   * - bags interleaved
-     - up to 8 open at once
-     - up to 8 open at once
+   * - index stream
+     - ``idx_tvalid`` always high
+     - same
    * - IDs
-     - 80% from a hot set of 128 IDs and 20% new IDs, aiming at a hit rate
-       of about 75%
+     - 95% from a hot set of 192 IDs (three in each set) and 5% uniform over
+       a cold range of 2^20 IDs
      - same
    * - memory latency
-     - 100 to 130 cycles per read, beats of different reads interleaved
+     - first beat 40 to 120 cycles after the request, uniform, with beats of
+       different reads interleaved at random
      - same
    * - ``pool_tready``
      - always high
      - always high
+   * - hash matrix
+     - zero
+     - zero
    * - measured
-     - ``rows_per_kcycle`` over 20,000 cycles after 2,000 cycles of warm-up
-     - same
+     - samples accepted per 1,000 cycles over 10,000 cycles after 1,000
+       cycles of traffic
+     - the same over 5,000 cycles (one-sample bags) and 3,000 cycles
+       (two-sample bags)
 
-The latency range needs at most 130 / 4 = 33 reads outstanding even at 100%
+The latency range needs at most 120 / 4 = 30 reads outstanding even at 100%
 misses, well within the 64 entries of the miss queue.
 
 Cache, miss and fill rules
