@@ -407,13 +407,20 @@ both ends. While ``rst_n`` is low and until the tag sweep ends,
 Configuration registers take their reset values. The sweep takes 64 cycles
 and starts after the reset synchronizer releases, two or three cycles after
 ``rst_n`` rises. ``idx_tready`` rises no later than 80 ``clk`` cycles after
-``rst_n`` rises, and register accesses are answered normally from then on.
+``rst_n`` rises. Register accesses are answered normally from 100 ``clk``
+cycles after ``rst_n`` rises.
 
 ``hrst_n`` resets only the AHB-Lite side and the request half of the crossing.
 The core keeps running with its last configuration. ``cfg_irq`` is low while
 ``hrst_n`` is low and shows the core's interrupt state again within 8
-``hclk`` cycles after it rises. An access in the first ``hclk`` cycle after
-``hrst_n`` rises is served normally. A register write in
+``hclk`` cycles after it rises. The AHB side leaves reset through its reset
+synchronizer on the second ``hclk`` rising edge after ``hrst_n`` rises. A
+transfer whose address phase is sampled on the third edge or later is served
+normally, and the master must not present one earlier (as the AHB-Lite master
+on the same reset does while it leaves its own reset). No request is raised
+into the ``clk`` domain during the first 8 ``hclk`` cycles after that, so an
+acknowledge left over from a transfer cut off by ``hrst_n`` cannot complete a
+new one. A register write in
 flight when either reset is asserted either completes whole or is dropped.
 
 Minimum lengths: ``rst_n`` low for at least 8 ``clk`` cycles and 4 ``hclk``

@@ -1611,7 +1611,8 @@ module ebu_tb;
     wait_drained(4000);
   endtask
 
-  // hrst_n pulse with a read queued in the reset, so that it starts in the first cycle after
+  // hrst_n pulse with a read that starts in the first cycle the AHB side is out of reset,
+  // on the second hclk edge after hrst_n rises
   task automatic ahb_reset_then_read(input logic [11:0] addr, output logic [31:0] rdata, output bit error);
     int serial;
     bit aborted;
@@ -1619,6 +1620,8 @@ module ebu_tb;
       ahb_reset_pulse();
       begin
         wait (!hrst_n);
+        wait (hrst_n);
+        @(posedge hclk);
         #0.1;
         u_ahb.queue(addr, 1'b0, 32'h0, 3'd2, serial);
       end

@@ -67,6 +67,18 @@ module ebu_cfg_ahb (
   assign select = cfg_hsel & cfg_htrans[1] & cfg_hready;
   assign valid = listed & (cfg_hsize == 3'd2) & ready_seen;
 
+  // an acknowledge of a request cut off by hrst_n can still arrive, so no new
+  // request is raised until the clk side has had time to answer and see it low
+  logic [3:0] settle;
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      settle <= 4'd8;
+    end else if (settle != 4'd0) begin
+      settle <= settle - 4'd1;
+    end
+  end
+
   // data phase
   typedef enum logic [2:0] {
     IDLE,
@@ -94,7 +106,7 @@ module ebu_cfg_ahb (
       PENDING: begin
         if (!ready_seen) begin
           state_next = ERROR_FIRST;
-        end else if (!acknowledge_seen) begin
+        end else if (!acknowledge_seen && settle == 4'd0) begin
           state_next = WAITING;
         end
       end
