@@ -1,0 +1,291 @@
+module ebu_tag_pipe
+  import ebu_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  input  logic                 apply,
+  input  logic [155:0]         matrix,
+  output logic                 sweeping,
+
+  input  logic                 take,
+  input  logic                 take_lock,
+  input  logic [1:0]           take_op,
+  input  logic [ID_W-1:0]      take_id,
+  input  logic [WEIGHT_W-1:0]  take_weight,
+  input  logic [BAG_W-1:0]     take_bag,
+  input  logic [ENTRY_W-1:0]   take_entry,
+  input  logic [5:0]           take_word,
+
+  output logic                 l2_valid,
+  output logic                 l2_lock,
+  output logic [ID_W-1:0]      l2_id,
+  output logic [SET_W-1:0]     l2_set,
+  output logic [WEIGHT_W-1:0]  l2_weight,
+  output logic [BAG_W-1:0]     l2_bag,
+  output logic [ENTRY_W-1:0]   l2_entry,
+  output logic [5:0]           l2_word,
+
+  output logic                 l3_valid,
+  output logic                 l3_lock,
+  output logic                 l3_hit,
+  output logic [WAY_W-1:0]     l3_way,
+  output logic [SET_W-1:0]     l3_set,
+  output logic [WEIGHT_W-1:0]  l3_weight,
+  output logic [BAG_W-1:0]     l3_bag,
+  output logic [ENTRY_W-1:0]   l3_entry,
+  output logic [5:0]           l3_word,
+
+  output logic                 quiet,
+
+  output logic                 lock_done,
+  output logic [2:0]           lock_result,
+
+  input  logic [SET_W-1:0]     query_set,
+  input  logic [WAYS-1:0]      query_busy,
+  output logic                 query_found,
+  output logic [WAY_W-1:0]     query_way,
+  output logic                 query_bypass,
+
+  input  logic                 act_reserve,
+  input  logic                 act_hold,
+  input  logic                 act_release,
+  input  logic                 act_install,
+  input  logic                 act_retire,
+  input  logic [SET_W-1:0]     act_set,
+  input  logic [WAY_W-1:0]     act_way,
+  input  logic [TAG_W-1:0]     act_tag
+);
+
+  logic [155:0]        active;
+  logic [5:0]          sweep_address;
+
+  logic [SET_W-1:0]    take_set;
+  logic [TAG_W-1:0]    take_tag;
+
+  logic [TAG_W-1:0]    l2_tag;
+  logic [1:0]          l2_op;
+  logic [TAG_W-1:0]    l3_tag;
+  logic [1:0]          l3_op;
+  logic [WAYS-1:0]     l3_reserved;
+
+  logic [WAYS-1:0]     reserved [SETS];
+  logic [WAYS-1:0]     locked [SETS];
+  logic [WAY_W-1:0]    pointer [SETS];
+
+  logic [27:0]         word_read [WAYS];
+  logic [WAYS-1:0]     way_hit;
+  logic [WAYS-1:0]     way_locked;
+  logic                target_locked;
+  logic                partners_locked;
+
+  logic                l4_write;
+  logic [SET_W-1:0]    l4_set;
+  logic [WAY_W-1:0]    l4_way;
+  logic [TAG_W-1:0]    l4_tag;
+  logic                l4_lock;
+
+  logic [WAYS-1:0]     free_way;
+  logic [WAYS-1:0]     rotated;
+
+  // sweep after reset and after a hash apply
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweeping <= 1'b1;
+      sweep_address <= '0;
+      active <= '0;
+    end else if (apply) begin
+      sweeping <= 1'b1;
+      sweep_address <= '0;
+      active <= matrix;
+    end else if (sweeping) begin
+      sweeping <= sweep_address != 6'd63;
+      sweep_address <= sweep_address + 6'd1;
+    end
+  end
+
+  // L1 hash
+  ebu_hash u_hash (
+    .id    (take_id),
+    .matrix(active),
+    .set   (take_set),
+    .tag   (take_tag)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_valid <= 1'b0;
+      l3_valid <= 1'b0;
+    end else begin
+      l2_valid <= take;
+      l3_valid <= l2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      l2_lock <= take_lock;
+      l2_op <= take_op;
+      l2_id <= take_id;
+      l2_set <= take_set;
+      l2_tag <= take_tag;
+      l2_weight <= take_weight;
+      l2_bag <= take_bag;
+      l2_entry <= take_entry;
+      l2_word <= take_word;
+    end
+  end
+
+  // L2 tag read, reserved bits of the set
+  always_ff @(posedge clk) begin
+    if (l2_valid) begin
+      l3_lock <= l2_lock;
+      l3_op <= l2_op;
+      l3_set <= l2_set;
+      l3_tag <= l2_tag;
+      l3_weight <= l2_weight;
+      l3_bag <= l2_bag;
+      l3_entry <= l2_entry;
+      l3_word <= l2_word;
+      l3_reserved <= reserved[l2_set];
+    end
+  end
+
+  // tag SRAMs
+  for (genvar way = 0; way < WAYS; way++) begin : g_way
+    logic        enable;
+    logic        write;
+    logic [5:0]  address;
+    logic [27:0] data;
+
+    always_comb begin
+      enable = 1'b0;
+      write = 1'b0;
+      address = l2_set;
+      data = '0;
+      if (sweeping) begin
+        enable = 1'b1;
+        write = 1'b1;
+        address = sweep_address;
+      end else if (l4_write && l4_way == way) begin
+        enable = 1'b1;
+        write = 1'b1;
+        address = l4_set;
+        data = {l4_lock, 1'b1, l4_tag};
+      end else if ((act_install || act_retire) && act_way == way) begin
+        enable = 1'b1;
+        write = 1'b1;
+        address = act_set;
+        data = {act_retire, act_install, act_tag};
+      end else if (l2_valid) begin
+        enable = 1'b1;
+      end
+    end
+
+    ebu_sram_64x28 u_tags (
+      .clk       (clk),
+      .scan_en   (scan_en),
+      .enable    (enable),
+      .write     (write),
+      .address   (address),
+      .write_data(data),
+      .read_data (word_read[way])
+    );
+
+    assign way_hit[way] = word_read[way][26] & (word_read[way][25:0] == l3_tag) & ~l3_reserved[way];
+    assign way_locked[way] = word_read[way][27];
+  end
+
+  // L3 compare
+  assign l3_hit = |way_hit;
+
+  always_comb begin
+    l3_way = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (way_hit[way]) begin
+        l3_way = WAY_W'(way);
+      end
+    end
+  end
+
+  // a lock is refused when the three partners are locked or retired
+  assign target_locked = way_locked[l3_way];
+  assign partners_locked = ($countones(way_locked) == 3) & ~target_locked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l4_write <= 1'b0;
+      lock_done <= 1'b0;
+      lock_result <= '0;
+    end else begin
+      l4_write <= 1'b0;
+      lock_done <= l3_valid & l3_lock;
+      if (l3_valid && l3_lock) begin
+        if (!l3_hit) begin
+          lock_result <= LOCK_NOT_RESIDENT;
+        end else if (l3_op == 2'd1 && partners_locked) begin
+          lock_result <= LOCK_REFUSED;
+        end else begin
+          lock_result <= LOCK_OK;
+          l4_write <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l3_valid && l3_lock) begin
+      l4_set <= l3_set;
+      l4_way <= l3_way;
+      l4_tag <= l3_tag;
+      l4_lock <= l3_op == 2'd1;
+    end
+  end
+
+  // reserved, lock copy and replacement pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n || apply) begin
+      for (int set = 0; set < SETS; set++) begin
+        reserved[set] <= '0;
+        locked[set] <= '0;
+        pointer[set] <= '0;
+      end
+    end else begin
+      if (act_reserve || act_hold) begin
+        reserved[act_set][act_way] <= 1'b1;
+      end
+      if (act_release || act_install || act_retire) begin
+        reserved[act_set][act_way] <= 1'b0;
+      end
+      if (act_reserve) begin
+        pointer[act_set] <= act_way + 2'd1;
+      end
+      if (act_retire) begin
+        locked[act_set][act_way] <= 1'b1;
+      end
+      if (l4_write) begin
+        locked[l4_set][l4_way] <= l4_lock;
+      end
+    end
+  end
+
+  // victim choice for the queried set, from its pointer on
+  assign free_way = ~locked[query_set] & ~reserved[query_set] & ~query_busy;
+  assign rotated = WAYS'({free_way, free_way} >> pointer[query_set]);
+
+  always_comb begin
+    query_way = '0;
+    for (int step = WAYS - 1; step >= 0; step--) begin
+      if (rotated[step]) begin
+        query_way = WAY_W'(step) + pointer[query_set];
+      end
+    end
+  end
+
+  assign query_found = |free_way;
+  assign query_bypass = &locked[query_set];
+
+  assign quiet = ~l2_valid & ~l3_valid & ~l4_write;
+
+endmodule
