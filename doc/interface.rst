@@ -346,7 +346,7 @@ gives result 1 and changes nothing, whatever the state of the other ways. A lock
 way that can be replaced (three ways locked or retired already) gives
 result 2. Unlock clears the lock bit of a resident row (result 0) or gives
 result 1. A lock command enters the lookup pipeline like a sample, in order
-with samples ahead of it.
+with samples ahead of it, and takes a row slot.
 
 Parity, retry and retirement
 ----------------------------

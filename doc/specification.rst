@@ -255,10 +255,18 @@ Fill and install
 - A beat goes from ``mem_rdata`` straight onto the command bus when the bus
   has room, and into the fill buffer otherwise. No fill half is sent to a
   partition in a cycle in which that partition's data SRAMs are read.
-- An install writes the tag and valid bit after the row's last beat has been
-  written in all four partitions. In that cycle the lookup of the set is
-  blocked, and a lookup that was already past the tag read is replayed. No two ways of
-  a set ever hold the same tag.
+- An install makes the row visible after its last beat has been written in
+  all four partitions. Tag writes (installs, locks and victim choice) take
+  the single tag SRAM port only in a quiet cycle, when no lookup is in its
+  tag read or compare stage, so an install never blocks a lookup and no
+  lookup is replayed. The installed way stays reserved until then, so a
+  lookup that read the set earlier cannot hit it. The protocol models
+  found that the plan's rule (an install blocking the lookup of its cycle)
+  would stall a hit past its lane slot. No two ways of a set ever hold the
+  same tag.
+- A waiting miss chooses its victim from a fresh read of its set, not from
+  the lock bits that its own lookup read, so a row locked in between is
+  never evicted.
 
 Replay and order
 ~~~~~~~~~~~~~~~~

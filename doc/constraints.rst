@@ -1,0 +1,243 @@
+Constraints
+===========
+
+Each level has one constraint file, ``flow/sdc/ebu_partition.sdc`` and
+``flow/sdc/ebu_top.sdc``, which serves both modes. The mode is taken from
+``SIGNOFF_MODE`` and is ``func`` when that variable is not set. Times are in ps
+and capacitances in fF, the units of the ASAP7 Liberty files. Each file sources
+the grade fragment of its level, ``build/grade/LEVEL.sdc``, which
+``flow/grade.tcl`` writes from the installed kit at build time.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - level
+     - period in ``func``
+     - period in ``shift``
+     - uncertainty (setup, hold)
+   * - ``clk``
+     - both
+     - 1250
+     - 10000
+     - 35, 10
+   * - ``hclk``
+     - top
+     - 2500
+     - 10000
+     - 75, 10
+
+``scan_en`` is held low by case analysis in ``func`` and high in ``shift``, so
+each mode times either the functional paths or the chains. The flow itself
+releases that case analysis and gives ``scan_en`` an input delay of 40% of the
+period, so that its buffer tree is built and the shift paths get hold repair
+together with the functional ones.
+
+Grade
+-----
+
+The grade fragment tightens the kit for the long-life grade. It never
+loosens a limit that the kit's Liberty files already set. The script reads the
+``max_transition`` values of the slow and fast cell views and of the macro
+views, and writes the smaller of the kit's value and the grade's. It marks a
+macro as typical-only when the kit holds a single view of it at the typical
+voltage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - late
+     - early
+   * - cell delay
+     - 1.10
+     - 0.95
+   * - net delay
+     - 1.05
+     - 0.95
+   * - cell delay of typical-only SRAM views (``fakeram7_*``, ``fakeregfile_*``)
+     - 1.15
+     - 0.90
+
+The late cell derate is 5% of on-chip variation plus 5% of aging. The SRAM
+derate is the 10% that sign-off applies to a view that exists only at the
+typical corner, plus the same 5% of aging. Maximum transition is 40 ps on clock
+paths and 90 ps on data paths at every corner. The kit's smallest limit is
+227 ps, so the grade values stand. The grade also writes the clock trunk layers
+for the clock-tree stage, M5 and M6 in the partition and M6 and M7 at the top.
+
+``make check-grade`` reads each level's netlist and constraint file in one
+OpenROAD session per corner (slow, typical and fast), writes the constraints
+back as the timer holds them, and fails unless every derate above, every SRAM
+derate for each typical-only macro in the netlist and every transition limit is
+present and at least as tight.
+
+Top-level ports
+---------------
+
+The top-level budgets are the specification's. They are set against the mean
+clock arrival at the registers (``at_mean_arrival``), with a
+``BUFx4_ASAP7_75t_L`` driver on every input, clocks included, and 10 fF on every
+output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay, max
+     - min
+   * - ``idx_*``
+     - ``clk``
+     - 500
+     - 0
+   * - ``cfg_*``
+     - ``hclk``
+     - 1250
+     - 0
+   * - ``mem_*``
+     - ``clk``
+     - 650
+     - 0
+   * - ``pool_*``
+     - ``clk``
+     - 560
+     - 0
+   * - ``scan_in*``, ``scan_out*``
+     - ``clk``
+     - 40% of the period
+     - 0
+
+Partition ports
+---------------
+
+The partition budgets are the project's own. They split one ``clk`` period
+between the top and the partition and leave margin on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - delay, max
+     - min
+     - driver or load
+   * - ``cmd_*``, ``rst_n``, ``part_id``
+     - in
+     - 650
+     - 40
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``sts_*``
+     - out
+     - 650
+     - 0
+     - 10 fF
+   * - ``chain_in_*`` inputs, ``chain_out_ready``
+     - in
+     - 625
+     - 40
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``chain_out_*`` outputs, ``chain_in_ready``
+     - out
+     - 625
+     - 0
+     - 10 fF
+   * - ``scan_in*``, ``scan_out*``
+     - in, out
+     - 40% of the period
+     - 40, 0
+     - as above
+
+Derivation
+~~~~~~~~~~
+
+The figures below are from the slow LVT views with the grade's 1.10 derate.
+A scan flop (``SDFHx1``) gives its output 78 ps after the clock. A
+``BUFx4_ASAP7_75t_L`` that drives 60 um of M6 (10.6 fF) takes 54 ps, so a
+repeated channel costs about 0.9 ps per um.
+
+The command bus leaves the top's command register and crosses 150 to 250 um of
+channel into the partition's input register in one cycle. At 250 um the top
+needs 78 ps for its register, 215 ps for four repeated segments and a further
+50 ps for the offset between the top's clock and the partition's mean arrival,
+343 ps in all. The input delay of 650 ps leaves the top about 300 ps of margin
+and the partition 565 ps (the period less 650 ps and the setup uncertainty).
+The status lines return the same distance into the top column, where the top
+needs about 295 ps of its 650 ps.
+
+The drain chain joins two partitions across the 12 um vertical channel. Both
+ends are partitions, so one partition's output budget plus the channel must fit
+in the next one's input delay. With 625 ps on each side, an output path may take
+590 ps (1250 less 625 and 35), and 590 ps plus about 10 ps of channel is within
+the 625 ps that the input side assumes.
+
+The minimum input delay of 40 ps lies below the fast corner's clock-to-output
+of a scan flop (41 ps with the early derate) with no wire at all, so it never
+credits the partition with a hold margin that the top may not give. Output
+minimum delays are zero, so a partition output may not change before the mean
+clock arrival. The 10 fF load is one repeater segment of channel wire and the
+next repeater's input. The ``BUFx4_ASAP7_75t_L`` driver is the channel
+repeater.
+
+After placement the partition used these parts of its budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path inside the partition
+     - used, ps
+     - budget, ps
+   * - ``cmd_fill_data`` to the fill register
+     - 256
+     - 565
+   * - register to ``sts_token``
+     - 139
+     - 565
+   * - ``chain_in_data`` to the ``chain_out`` register
+     - 470
+     - 590
+   * - register to ``chain_in_ready``
+     - 209
+     - 590
+
+``chain_in_data`` is not registered at the west edge. It runs through the
+output skid buffer's multiplexer to the register at the east edge, across the
+whole partition, so it is the partition's longest port path.
+
+The timing views of the partition are written with ``timing_view`` set, which
+drops the driving cells, because ``write_timing_model`` would otherwise add the
+driver to every arc.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - level
+     - reason
+   * - ``set_case_analysis`` on ``scan_en``
+     - both
+     - the mode's static value of the scan enable
+   * - ``set_max_delay -ignore_clock_latency 1250`` and
+       ``set_false_path -hold`` between ``clk`` and ``hclk``
+     - top
+     - every crossing is a held request, acknowledge or data word behind a
+       two-flop synchronizer
+   * - ``set_max_delay -ignore_clock_latency 1250`` and
+       ``set_false_path -hold`` from ``rst_n`` and ``hrst_n``
+     - top
+     - asynchronous assertion into the clear pins of the reset synchronizers
+
+What was run
+------------
+
+The partition constraints were read by the flow through placement and by
+``make check-grade`` at all three corners. The top constraints were read by
+the flow from the floorplan onward. Neither file has been read by sign-off
+yet. The partition figures rest on typical-only SRAM views and a placed
+database with ideal clocks, so they are estimates.
