@@ -219,7 +219,10 @@ sample's weight times the row value of that dimension.
   ``n`` times the smallest normal FP32 number for flushed values. Where every
   partial sum in every order is exactly representable (for example integer
   values and weights that are powers of two, with sums below ``2^24``), the
-  result is exact.
+  result is exact. A bag of one or two samples is exact for any values,
+  because its only rounded addition is commutative: one sample gives its
+  product, and two give the product of the first plus that of the second,
+  rounded once.
 
 Hit latency
 -----------
