@@ -39,3 +39,30 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 [power]
 workload = "test=workload"
+
+# port budgets of the partition, derived from the top's channel timing in the constraints chapter
+[[timing.port]]
+name = "*"
+input_ns = [0.04, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "cmd_*"
+input_ns = [0.04, 0.65]
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "chain_*"
+input_ns = [0.04, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+output_ns = [0.0, 4.0]
