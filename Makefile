@@ -1,0 +1,29 @@
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+LEVELS := ebu_partition ebu_top
+SIGNOFF_CORES ?= 8
+
+include mk/flow.mk
+include mk/model.mk
+
+.PHONY: help ci signoff-ci signoff-early signoff
+
+help:
+	@echo "make ci          checks of every landing (bench, mutants, flow to placement, early sign-off)"
+	@echo "make model       protocol models (rumur), outside CI"
+	@echo "make flow-all    both levels through placement"
+	@echo "make signoff     every level rebuilt and signed off"
+
+# bench, design and lock at both levels, each run in its own folder
+signoff-ci:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	    --out build/signoff/ci_$$level || exit 1; \
+	done
+
+signoff-early: ebu_partition-place ebu_top-synth
+	signoff run signoff/ebu_partition.toml -j $(SIGNOFF_CORES) --early build/ebu_partition/3_place.odb --out build/signoff/early_ebu_partition
+	signoff run signoff/ebu_top.toml -j $(SIGNOFF_CORES) --early build/ebu_top/1_synth.v --out build/signoff/early_ebu_top
+
+ci: signoff-ci flow-ci signoff-early
+	@echo "ci: all checks passed"

@@ -1,0 +1,47 @@
+define_pdn_grid -name core -voltage_domains Core -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
+
+# M7 straps are single tracks in the two free tracks of each reserved group, VDD and VSS side by side,
+# because any wider M7 shape would cover a track of the network on chip.
+set m7_first [expr {0.016 + 0.064 - $core_margin + $noc_track_period * 0.064 * ceil($core_margin / ($noc_track_period * 0.064))}]
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_strap_pitch -offset $m7_first
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Vias above M6 get explicit cut pitches, since pdngen's default arrays break the V6 and V8 spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions: their M6 supply pins join the M7 straps through V6
+define_pdn_grid -name partitions -voltage_domains Core -macro -cells ebu_partition -halo [lrepeat 4 0.0]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAM supply pins are M4 stripes across the macro, reached from the M5 straps
+define_pdn_grid -name macros -voltage_domains Core -macro -cells [lsearch -all -inline -not $::env(MACROS) ebu_partition] -halo [lrepeat 4 $macro_grid_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Every third M7 track over the whole die belongs to the chip's network on chip. The reservation is drawn
+# after the grid because pdngen drops every M7 strap that comes near an obstruction, and the straps'
+# offset already keeps them on the free tracks.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set m7 [[ord::get_db_tech] findLayer M7]
+set die [$block getDieArea]
+set m7_pitch [expr {round(0.064 * $dbu)}]
+set m7_offset [expr {round(0.016 * $dbu)}]
+set half_width [expr {[$m7 getWidth] / 2}]
+set reserved 0
+for {set x $m7_offset} {$x < [$die xMax]} {incr x [expr {$noc_track_period * $m7_pitch}]} {
+    odb::dbObstruction_create $block $m7 [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]
+    incr reserved
+}
+puts "pdn: $reserved M7 tracks reserved"

@@ -1,0 +1,73 @@
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+}
+source /opt/signoff/sdc.tcl
+
+# clk
+set clk_period [dict get {func 1250 shift 10000} $mode]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# hclk
+set hclk_period [dict get {func 2500 shift 10000} $mode]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# clk and hclk are asynchronous. Every crossing is a held request, acknowledge or data word behind a
+# two-flop synchronizer, so each keeps a bound of one clk period for its wire and drops the hold check.
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# scan_en is static in each mode: low in func so that only functional paths are timed, high in shift so that only the chains are
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# grade
+source build/grade/ebu_top.sdc
+
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# index stream, west
+set_input_delay {*}$core -max 500 [get_ports idx_* -filter "direction == input"]
+set_input_delay {*}$core -min 0 [get_ports idx_* -filter "direction == input"]
+set_output_delay {*}$core -max 500 [get_ports idx_* -filter "direction == output"]
+set_output_delay {*}$core -min 0 [get_ports idx_* -filter "direction == output"]
+
+# configuration, west
+set_input_delay {*}$fabric -max 1250 [get_ports cfg_* -filter "direction == input"]
+set_input_delay {*}$fabric -min 0 [get_ports cfg_* -filter "direction == input"]
+set_output_delay {*}$fabric -max 1250 [get_ports cfg_* -filter "direction == output"]
+set_output_delay {*}$fabric -min 0 [get_ports cfg_* -filter "direction == output"]
+
+# row fetch, north
+set_input_delay {*}$core -max 650 [get_ports mem_* -filter "direction == input"]
+set_input_delay {*}$core -min 0 [get_ports mem_* -filter "direction == input"]
+set_output_delay {*}$core -max 650 [get_ports mem_* -filter "direction == output"]
+set_output_delay {*}$core -min 0 [get_ports mem_* -filter "direction == output"]
+
+# pooled vectors, east
+set_input_delay {*}$core -max 560 [get_ports pool_* -filter "direction == input"]
+set_input_delay {*}$core -min 0 [get_ports pool_* -filter "direction == input"]
+set_output_delay {*}$core -max 560 [get_ports pool_* -filter "direction == output"]
+set_output_delay {*}$core -min 0 [get_ports pool_* -filter "direction == output"]
+
+# Both resets are asserted asynchronously and reach only the clear pins of their reset synchronizers,
+# so they keep a bound of one clk period and no hold check.
+set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n hrst_n}]
+set_false_path -hold -from [get_ports {rst_n hrst_n}]
+
+# scan chains, with 40% of the period on each side
+set scan_budget [expr {0.4 * $clk_period}]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
