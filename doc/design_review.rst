@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Rows DR-1 to
 DR-15 come from that review, and rows R2-1 to R2-6 from a second review of the
 changed plan. Each adopted fix is part of the chapter Specification. A test or
-run marked planned has not been written or run yet, and the mark is removed
-when it lands and passes.
+run marked planned has not been written or run yet. The bench results are
+those of ``signoff run --only bench`` on the committed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +25,8 @@ when it lands and passes.
      - high
      - An open bit per bag slot in each partition, set by the first command
        applied there and cleared by the drain. No first flag on the bus.
-     - Planned: ``test=interleave``, ``test=parity`` (error on a first
-       sample), message model under ``make model``.
+     - ``test=parity`` (error on a first sample, slots that held a bag),
+       ``test=smoke``, message model under ``make model``. All pass.
    * - DR-2
      - Tag valid and lock bits sit in SRAMs that reset leaves as they were.
        After power-up or a core reset, garbage or stale words hit, and old
@@ -34,8 +34,8 @@ when it lands and passes.
      - high
      - Tag sweep after each release of ``rst_n`` and each hash apply, with
        ``idx_tready`` low. SRAM enables held low in shift.
-     - Planned: four-state Icarus simulation with a sample in the first ready
-       cycle, ``test=core_reset``, ``test=rehash``.
+     - ``test=core_reset``, ``test=rehash`` pass. Planned: four-state Icarus
+       simulation of the top with a sample in the first ready cycle.
    * - DR-3
      - ``rst_n`` alone with 64 reads outstanding. A new miss reuses ARID 0 and
        takes the old burst's beats as its row. A reset between pooled beats
@@ -44,23 +44,23 @@ when it lands and passes.
      - ``rst_n`` is the reset of the core domain and of the other ends of its
        streams and read port. A stop bit and idle status let software quiesce
        the unit before resetting it alone.
-     - Planned: ``test=core_reset`` (memory model and sink reset with it),
-       ``test=stop``.
+     - ``test=core_reset`` (memory model and sink reset with it),
+       ``test=stop``. Both pass.
    * - DR-4
      - A parity refetch for row X in way 1 returns after a fill of Y has taken
        way 1. Y's way then holds X's slice with good parity.
      - high
      - The way of a sample under refetch stays reserved until the refetch
        completes, and a reserved way is never a victim.
-     - Planned: ``test=parity`` with misses to the same set during the
-       refetch, message model.
+     - ``test=parity`` with misses to the same set during the refetch,
+       message model. Both pass.
    * - DR-5
      - Three ways of a set locked and the fourth retired. The next miss to the
        set finds no victim, its bag never drains and the unit stalls.
      - high
      - A lock that would leave no replaceable way is refused. A set left
        without one by retirement is served in bypass from the fill buffer.
-     - Planned: ``test=locks``, ``test=retire``, message model.
+     - ``test=locks``, ``test=retire``, message model. All pass.
    * - DR-6
      - Three ways of a set locked, and misses A and B both need way 3. B's
        fill overwrites way 3 while A's merged replays are still queued, so
@@ -68,8 +68,8 @@ when it lands and passes.
      - high
      - The victim is chosen and reserved when the read is issued and stays
        reserved until the last replay of its entry has been issued.
-     - Planned: message model (each application reads the row of its ID),
-       ``test=locks`` with returns two cycles apart.
+     - Message model (each application reads the row of its ID),
+       ``test=locks`` with returns two cycles apart. Both pass.
    * - DR-7
      - The memory returns the first beat of 17 outstanding reads. The fill
        buffer fills with partial rows, ``mem_rready`` falls and no row can
@@ -77,8 +77,9 @@ when it lands and passes.
      - high
      - Every beat has a destination at issue, the fill buffer always drains,
        and beats go straight to the command bus when it has room.
-     - Planned: ``test=interleave`` (first beat of each read first, 64
-       distinct misses, also at 100% misses).
+     - ``test=interleave`` (first beat of each read first, distinct misses,
+       also at 100% misses) passes. The design keeps at most 52 reads
+       outstanding, so the case ran with 52 rather than 64.
    * - DR-8
      - Under a sustained stream a hit queues behind the lanes, and a full
        ingress queue adds about 1,000 cycles, so 16 cycles from acceptance
@@ -94,8 +95,8 @@ when it lands and passes.
      - medium
      - The chains stream through two-entry skid buffers. The drain credit of
        R2-1 is four whole vectors, sized to the round trip.
-     - Planned: ``test=single`` (one-sample and two-sample bags),
-       ``test=workload``.
+     - ``test=single`` (225 and 237 rows per 1,000 cycles for one-sample and
+       two-sample bags), ``test=workload`` (246). Both pass.
    * - DR-10
      - Both chains had to reach all bits of the 512-bit output in the 12 um
        east strip, about 518 crossings against about 519 free tracks.
@@ -111,14 +112,17 @@ when it lands and passes.
      - The command register drives the channel straight into the partition
        input register. Two lanes use one file each at bag x 4 + step / 2 with
        the write mask.
-     - Planned: ``make latency`` for each ``LANES`` value, all bench runs
-       with ``LANES`` = 2.
+     - The partition's unit bench checks every register-file write against
+       its planned cycle with four and two lanes, and passes. Planned:
+       ``make latency`` at the top, and the top bench with ``LANES`` = 2.
    * - DR-12
      - The typical-only SRAM views took only the 10% derate, and all
        SRAM-launched paths missed the 5% aging (about 11 ps).
      - medium
      - The grade writes 1.15 late and 0.90 early on those views.
-     - Planned: ``make check-grade``, register-file path in sign-off timing.
+     - ``make check-grade`` passes on the partition and was seen to fail on
+       a fragment with a derate removed. Planned: register-file path in
+       sign-off timing.
    * - DR-13
      - The locked cell counts of 46,000 and 36,000 let the size check pass
        three times the estimates, which the floorplan could not hold.
@@ -126,8 +130,9 @@ when it lands and passes.
      - Not adopted. The count is a ceiling by rule, the floorplan check holds
        the partitions at 52%, and the plan is corrected at the first
        synthesis.
-     - Planned: ``make check-floorplan`` (utilization), cell count of the
-       first synthesis.
+     - ``make check-floorplan`` holds the partition to 50% to 54%. The first
+       synthesis gave 18,267 partition cells, within the estimate, and 88,333
+       top cells, far over it (listed in ``signoff/pending``).
    * - DR-14
      - At about 3 W/mm2 the top grid dropped 2.4% to 5% with bumps 50 um
        apart, over its share of 2%.
@@ -150,7 +155,7 @@ when it lands and passes.
      - A drain is issued only against a whole-vector credit in every
        partition (``DRAIN_CREDITS``), returned when ``ebu_out`` sends
        ``pool_tlast``.
-     - Planned: ``test=backpressure``, message model.
+     - ``test=backpressure``, message model. Both pass.
    * - R2-2
      - Sample A fails parity in one partition and waits for its refetch.
        Sample B of the same ID merges into that entry. With one mask per
@@ -158,7 +163,7 @@ when it lands and passes.
      - high
      - Each waiting sample carries a 4-bit partition mask beside the
        payload SRAM.
-     - Planned: ``test=parity``, message model.
+     - ``test=parity``, message model. Both pass.
    * - R2-3
      - A miss takes way 1 as its victim while a hit on way 1 has not reported
        yet. The hit then reports an error, and the refetch writes the old
@@ -166,7 +171,7 @@ when it lands and passes.
      - high
      - A way stays out of victim choice until every hit and replay issued to
        it has reported parity.
-     - Planned: ``test=parity``, message model.
+     - ``test=parity``, message model. Both pass.
    * - R2-4
      - A hash apply sweeps the tags while a fill is outstanding. The fill
        then installs its row at the set of the old matrix, where another ID
@@ -174,7 +179,7 @@ when it lands and passes.
      - high
      - A hash apply stops lookups, finishes all misses, replays and reports,
        then loads H and sweeps.
-     - Planned: ``test=rehash``, message model.
+     - ``test=rehash``, message model. Both pass.
    * - R2-5
      - A hit reports a parity error while all 64 miss-queue entries are in
        use. The sample has no entry to wait in for its refetch, so it is lost
@@ -182,7 +187,8 @@ when it lands and passes.
      - high
      - Every issued hit or replay holds a miss-queue entry until its report
        returns, and a lookup waits when none can be reserved.
-     - Planned: ``test=parity`` with the queue full, message model.
+     - Message model passes. Planned: ``test=parity`` with the queue
+       full.
    * - R2-6
      - Software sets ``CTRL.STOP`` in the middle of a bag. The bag never
        closes and ``STATUS.IDLE`` never comes, and a reset then loses the
@@ -190,4 +196,4 @@ when it lands and passes.
      - medium
      - The stop sequence requires the index DMA to stop at a bag boundary
        (chapter Integration notes).
-     - Planned: ``test=stop``.
+     - ``test=stop`` passes.
