@@ -580,68 +580,163 @@ module ebu_top
     .event_parity    (event_parity)
   );
 
-  // partitions, upstream ones (1 and 3) feed the chain of 0 and 2
-  for (genvar part = 0; part < PARTS; part++) begin : g_part
-    logic                   in_valid;
-    logic [255:0]           in_data;
-    logic [BAG_W-1:0]       in_bag;
-    logic                   in_last;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic                   in_ready;
-    /* verilator lint_on UNUSEDSIGNAL */
+  // partitions, upstream ones (1 and 3) feed the chains of 0 and 2
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic up_ready1;
+  logic up_ready3;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-    if (part % 2 == 0) begin : g_down
-      assign in_valid = chain_valid[part+1];
-      assign in_data = chain_data[part+1];
-      assign in_bag = chain_bag[part+1];
-      assign in_last = chain_last[part+1];
-      assign chain_ready[part+1] = in_ready;
-    end else begin : g_up
-      assign in_valid = 1'b0;
-      assign in_data = '0;
-      assign in_bag = '0;
-      assign in_last = 1'b0;
-    end
+  ebu_partition u_part0 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .part_id        (2'd0),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[7:4]),
+    .scan_out       (scan_out[7:4]),
+    .cmd_valid      (cmd_valid),
+    .cmd_op         (cmd_op),
+    .cmd_mask       (cmd_mask),
+    .cmd_row        (cmd_row),
+    .cmd_bag        (cmd_bag),
+    .cmd_weight     (cmd_weight),
+    .cmd_token      (cmd_token),
+    .cmd_drain      (cmd_drain),
+    .cmd_drain_bag  (cmd_drain_bag),
+    .cmd_fill_valid (cmd_fill_valid),
+    .cmd_fill_mask  (cmd_fill_mask),
+    .cmd_fill_beat  (cmd_fill_beat),
+    .cmd_fill_row   (cmd_fill_row),
+    .cmd_fill_bypass(cmd_fill_bypass),
+    .cmd_fill_inject(cmd_fill_inject),
+    .cmd_fill_data  (cmd_fill_data),
+    .sts_valid      (sts_valid[0]),
+    .sts_error      (sts_error[0]),
+    .sts_token      (sts_token[0*TOKEN_W +: TOKEN_W]),
+    .chain_in_valid (chain_valid[1]),
+    .chain_in_ready (chain_ready[1]),
+    .chain_in_data  (chain_data[1]),
+    .chain_in_bag   (chain_bag[1]),
+    .chain_in_last  (chain_last[1]),
+    .chain_out_valid(chain_valid[0]),
+    .chain_out_ready(chain_ready[0]),
+    .chain_out_data (chain_data[0]),
+    .chain_out_bag  (chain_bag[0]),
+    .chain_out_last (chain_last[0])
+  );
 
-    ebu_partition u_part (
-      .clk            (clk),
-      .rst_n          (core_rst_n),
-      .part_id        (2'(part)),
-      .scan_en        (scan_en),
-      .scan_in        (scan_in[4+4*part +: 4]),
-      .scan_out       (scan_out[4+4*part +: 4]),
-      .cmd_valid      (cmd_valid),
-      .cmd_op         (cmd_op),
-      .cmd_mask       (cmd_mask),
-      .cmd_row        (cmd_row),
-      .cmd_bag        (cmd_bag),
-      .cmd_weight     (cmd_weight),
-      .cmd_token      (cmd_token),
-      .cmd_drain      (cmd_drain),
-      .cmd_drain_bag  (cmd_drain_bag),
-      .cmd_fill_valid (cmd_fill_valid),
-      .cmd_fill_mask  (cmd_fill_mask),
-      .cmd_fill_beat  (cmd_fill_beat),
-      .cmd_fill_row   (cmd_fill_row),
-      .cmd_fill_bypass(cmd_fill_bypass),
-      .cmd_fill_inject(cmd_fill_inject),
-      .cmd_fill_data  (cmd_fill_data),
-      .sts_valid      (sts_valid[part]),
-      .sts_error      (sts_error[part]),
-      .sts_token      (sts_token[part*TOKEN_W +: TOKEN_W]),
-      .chain_in_valid (in_valid),
-      .chain_in_ready (in_ready),
-      .chain_in_data  (in_data),
-      .chain_in_bag   (in_bag),
-      .chain_in_last  (in_last),
-      .chain_out_valid(chain_valid[part]),
-      .chain_out_ready(chain_ready[part]),
-      .chain_out_data (chain_data[part]),
-      .chain_out_bag  (chain_bag[part]),
-      .chain_out_last (chain_last[part])
-    );
-  end
+  ebu_partition u_part1 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .part_id        (2'd1),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[11:8]),
+    .scan_out       (scan_out[11:8]),
+    .cmd_valid      (cmd_valid),
+    .cmd_op         (cmd_op),
+    .cmd_mask       (cmd_mask),
+    .cmd_row        (cmd_row),
+    .cmd_bag        (cmd_bag),
+    .cmd_weight     (cmd_weight),
+    .cmd_token      (cmd_token),
+    .cmd_drain      (cmd_drain),
+    .cmd_drain_bag  (cmd_drain_bag),
+    .cmd_fill_valid (cmd_fill_valid),
+    .cmd_fill_mask  (cmd_fill_mask),
+    .cmd_fill_beat  (cmd_fill_beat),
+    .cmd_fill_row   (cmd_fill_row),
+    .cmd_fill_bypass(cmd_fill_bypass),
+    .cmd_fill_inject(cmd_fill_inject),
+    .cmd_fill_data  (cmd_fill_data),
+    .sts_valid      (sts_valid[1]),
+    .sts_error      (sts_error[1]),
+    .sts_token      (sts_token[1*TOKEN_W +: TOKEN_W]),
+    .chain_in_valid (1'b0),
+    .chain_in_ready (up_ready1),
+    .chain_in_data  ('0),
+    .chain_in_bag   ('0),
+    .chain_in_last  (1'b0),
+    .chain_out_valid(chain_valid[1]),
+    .chain_out_ready(chain_ready[1]),
+    .chain_out_data (chain_data[1]),
+    .chain_out_bag  (chain_bag[1]),
+    .chain_out_last (chain_last[1])
+  );
 
+  ebu_partition u_part2 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .part_id        (2'd2),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[15:12]),
+    .scan_out       (scan_out[15:12]),
+    .cmd_valid      (cmd_valid),
+    .cmd_op         (cmd_op),
+    .cmd_mask       (cmd_mask),
+    .cmd_row        (cmd_row),
+    .cmd_bag        (cmd_bag),
+    .cmd_weight     (cmd_weight),
+    .cmd_token      (cmd_token),
+    .cmd_drain      (cmd_drain),
+    .cmd_drain_bag  (cmd_drain_bag),
+    .cmd_fill_valid (cmd_fill_valid),
+    .cmd_fill_mask  (cmd_fill_mask),
+    .cmd_fill_beat  (cmd_fill_beat),
+    .cmd_fill_row   (cmd_fill_row),
+    .cmd_fill_bypass(cmd_fill_bypass),
+    .cmd_fill_inject(cmd_fill_inject),
+    .cmd_fill_data  (cmd_fill_data),
+    .sts_valid      (sts_valid[2]),
+    .sts_error      (sts_error[2]),
+    .sts_token      (sts_token[2*TOKEN_W +: TOKEN_W]),
+    .chain_in_valid (chain_valid[3]),
+    .chain_in_ready (chain_ready[3]),
+    .chain_in_data  (chain_data[3]),
+    .chain_in_bag   (chain_bag[3]),
+    .chain_in_last  (chain_last[3]),
+    .chain_out_valid(chain_valid[2]),
+    .chain_out_ready(chain_ready[2]),
+    .chain_out_data (chain_data[2]),
+    .chain_out_bag  (chain_bag[2]),
+    .chain_out_last (chain_last[2])
+  );
+
+  ebu_partition u_part3 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .part_id        (2'd3),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[19:16]),
+    .scan_out       (scan_out[19:16]),
+    .cmd_valid      (cmd_valid),
+    .cmd_op         (cmd_op),
+    .cmd_mask       (cmd_mask),
+    .cmd_row        (cmd_row),
+    .cmd_bag        (cmd_bag),
+    .cmd_weight     (cmd_weight),
+    .cmd_token      (cmd_token),
+    .cmd_drain      (cmd_drain),
+    .cmd_drain_bag  (cmd_drain_bag),
+    .cmd_fill_valid (cmd_fill_valid),
+    .cmd_fill_mask  (cmd_fill_mask),
+    .cmd_fill_beat  (cmd_fill_beat),
+    .cmd_fill_row   (cmd_fill_row),
+    .cmd_fill_bypass(cmd_fill_bypass),
+    .cmd_fill_inject(cmd_fill_inject),
+    .cmd_fill_data  (cmd_fill_data),
+    .sts_valid      (sts_valid[3]),
+    .sts_error      (sts_error[3]),
+    .sts_token      (sts_token[3*TOKEN_W +: TOKEN_W]),
+    .chain_in_valid (1'b0),
+    .chain_in_ready (up_ready3),
+    .chain_in_data  ('0),
+    .chain_in_bag   ('0),
+    .chain_in_last  (1'b0),
+    .chain_out_valid(chain_valid[3]),
+    .chain_out_ready(chain_ready[3]),
+    .chain_out_data (chain_data[3]),
+    .chain_out_bag  (chain_bag[3]),
+    .chain_out_last (chain_last[3])
+  );
   ebu_out u_out (
     .clk          (clk),
     .rst_n        (core_rst_n),
