@@ -69,6 +69,9 @@ the top four bits of its ID.
      - zeros of both signs, infinities, quiet and signalling NaN, subnormals,
        largest and smallest normals, and ordinary values
      - bags of one or two samples in ``smoke``
+   * - ``0xC``
+     - pair rows for one FP32 addition, described below
+     - bags of one or two samples in ``smoke`` and ``single``
    * - other
      - integers from -255 to 255
      - all other traffic
@@ -79,6 +82,52 @@ such samples then has every partial sum exactly representable in any order.
 Weights for random rows have an exponent of 124 to 130 and a random mantissa.
 The special bags use weights that reach overflow, underflow, subnormal inputs,
 zero, NaN and infinity.
+
+Pair rows
+~~~~~~~~~
+
+A pair row exists to test the single rounded addition of a two-sample bag,
+which the model reproduces bit for bit. A base row (``ID[16]`` clear) has a
+random sign, an exponent of 112 to 142 and a random mantissa whose lowest 0
+to 7 bits are cleared, so the products reach every count of trailing zeros
+that a product can have. Its partner (``ID[16]`` set) is derived in each
+dimension from the base value b and the multiplier M = 1 + ``ID[15:9]`` / 128.
+With s the product b x M truncated to BF16 and E the FP32 exponent field of
+b x M, the partner value is one of the following, chosen per dimension by the
+row hash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - partner value
+     - sum of the two products
+   * - 2/8
+     - -s
+     - cancellation of 7 to 16 bits, or exactly zero
+   * - 1/8
+     - -s with its magnitude one BF16 step up
+     - cancellation, crossing the binade when the mantissa is all ones
+   * - 1/8
+     - -s with its magnitude one BF16 step down
+     - cancellation with exponents one apart when the mantissa of s is zero
+   * - 1/8
+     - mantissa of s, random sign, exponent 0 to 30 below E
+     - alignment over every gap, with the sticky bits of every trailing count
+   * - 1/8
+     - random sign, exponent E - 23 to E - 25, mantissa zero or a single bit
+     - a full step, an exact tie (rounded to even), and just above or below a tie
+   * - 2/8
+     - random sign and mantissa, exponent within 30 of E
+     - general additions of equal and opposite sign
+
+A pair bag sends the base row with weight M x 2^k and the partner with weight
+2^k of the same sign, in either order, so that the relations above hold for
+the products. In a quarter of the bags the partner weight is random within
+2^30 of the first instead. The scale k is within 8 of zero in three bags of
+four, 100 to 127 in one of eight (products and sums that overflow to
+infinity), and -126 to -100 in one of eight (products and sums that flush to
+zero). One bag in ten has a single sample of either row.
 
 Checks
 ------
@@ -175,8 +224,8 @@ Runs
        addresses, writes to read-only registers, back-to-back transfers and a
        waited transfer to another slave, then interleaved bags over 12 IDs
        with random gaps, latencies and back-pressure, a sample with reserved
-       bits, special-value bags, random-value bags, and ten one-sample bags on
-       one tag
+       bits, special-value bags, 240 pair bags over 24 pairs of rows,
+       random-value bags, and ten one-sample bags on one tag
      - register model, ERROR responses, sums, ``FORMAT`` and ``cfg_irq``,
        ``STATUS`` idle and with three bags open
      - DR-1 (tag reuse)
@@ -185,9 +234,10 @@ Runs
      - sums within the bound, ``FIGURE rows_per_kcycle``, floor of 125
      - DR-9, and traffic for the DR-8 latency monitor
    * - ``single``
-     - the workload mix with one-sample bags, then two-sample bags
+     - the workload mix with one-sample bags, then two-sample bags, then 400
+       pair bags over 32 pairs of rows
      - ``FIGURE single_rows_per_kcycle`` and ``double_rows_per_kcycle``, each at
-       least 125
+       least 125, pair bags bit for bit
      - DR-9
    * - ``interleave``
      - 64 distinct misses held until the design stops issuing, then the first
@@ -216,11 +266,14 @@ Runs
      - DR-1, DR-4
    * - ``retire``
      - three ways locked, ``RETRY_LIMIT`` 3, ``INJECT.ALWAYS`` with ``MATCH`` on
-       a row of the fourth way, then misses in that set, an unlock and a lock
-       refused because of the retired way
+       a row of the fourth way, then misses in that set, bypass rows among
+       fills, an unlock and a lock refused because of the retired way, then a
+       sweep and a second retirement in a new set whose row is named two or
+       three times in each of four bags sent together, and bypass rows among
+       fills again
      - ``PARITY_COUNT`` of 4 (the first error and three failed retries),
-       ``RETIRE_COUNT`` 1, ``RETIRED`` and ``cfg_irq``, sums of bags served in
-       bypass
+       ``RETIRE_COUNT`` 1 and then 2, ``PARITY_COUNT`` at least 8, ``RETIRED``
+       and ``cfg_irq``, sums of bags served in bypass
      - DR-5
    * - ``backpressure``
      - ``pool_tready`` low for 1,000 cycles three times while short bags
@@ -265,6 +318,24 @@ The runs ``smoke``, ``locks``, ``parity``, ``retire``, ``interleave``,
 ``ahb_reset``, ``stop`` and ``rehash`` use a random nonzero hash matrix, and
 the bench picks IDs of one set through the model's hash. A fault in the hash
 then shows as a wrong lock result or a broken way count.
+
+Bypass rows among fills
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``retire``, once a set has three locked ways and a retired one, every miss
+in it is served in bypass. In bags of eight samples, about three samples in
+five name a bypass row and the rest name integer rows of other sets, so that
+ordinary fills of other rows reach the partitions between the send of a held
+row and its bypass apply. In every third bag the
+full read of the chosen bypass row is held until a second bag with it has been
+taken, so that several samples merge into its entry and are replayed from one
+held row. Every sum is exact, so a bypass buffer that is loaded when it
+should not be, or a held row sent with the wrong beats, shows in the vector.
+The merged samples of the second retirement arrive while the first sample's
+retries are under way, so some are applied after the retirement from the
+whole row fetched for them, and some bags straddle it. Their parity reports
+are not counted exactly, because the specification does not say whether
+merged samples are checked against the bad slice before the retirement.
 
 Sustained workload
 ------------------

@@ -159,6 +159,7 @@ package ebu_ref_pkg;
   // row contents
   //   ID[31:28] = 4'hA  random BF16 of moderate range, for bags checked within the bound
   //   ID[31:28] = 4'hB  NaN, infinities, subnormals and extremes, used only in bags of one or two samples
+  //   ID[31:28] = 4'hC  pairs of rows made to stress one FP32 addition, used only in bags of one or two samples
   //   otherwise         integers from -255 to 255, so that sums are exact
 
   function automatic logic [63:0] mix(input logic [31:0] id, input int dim);
@@ -190,10 +191,41 @@ package ebu_ref_pkg;
     endcase
   endfunction
 
+  // pair rows: the row with ID[16] clear, with trailing zeros of every count
+  function automatic logic [15:0] pair_base(input logic [31:0] id, input int dim);
+    logic [63:0] noise;
+    noise = mix({id[31:17], 1'b0, id[15:0]}, dim);
+    return {noise[15], 8'(112 + int'(noise[23:16] % 31)), noise[6:0] & (7'h7F << (noise[10:8] % 8))};
+  endfunction
+
+  // The partner (ID[16] set) is built from the base row times the multiplier 1 + ID[15:9] / 128, so with weights
+  // of the multiplier and of 1 at one scale the two products cancel, round at a tie or align by a chosen gap.
+  function automatic logic [15:0] pair_partner(input logic [31:0] id, input int dim);
+    logic [63:0] noise;
+    logic [15:0] base;
+    logic [31:0] product;
+    logic [15:0] scaled;
+    int exponent;
+    noise = mix(id, dim);
+    base = pair_base(id, dim);
+    product = bf16_multiply({1'b0, 8'd127, id[15:9]}, base);
+    scaled = product[31:16];
+    exponent = int'(product[30:23]);
+    case (noise[2:0])
+      0, 1: return {~scaled[15], scaled[14:0]};
+      2: return {~scaled[15], scaled[14:0] + 15'd1};
+      3: return {~scaled[15], scaled[14:0] - 15'd1};
+      4: return {noise[3], 8'(exponent - int'(noise[12:8] % 31)), scaled[6:0]};
+      5: return {noise[3], 8'(exponent - 23 - int'(noise[9:8] % 3)), noise[4] ? 7'h0 : 7'h1 << (noise[7:5] % 7)};
+      default: return {noise[3], 8'(exponent - 30 + int'(noise[21:16] % 61)), noise[30:24]};
+    endcase
+  endfunction
+
   function automatic logic [15:0] row_value(input logic [31:0] id, input int dim);
     logic [63:0] noise;
     noise = mix(id, dim);
     if (id[31:28] == 4'hA) return {noise[15], 8'(118 + int'(noise[23:16] % 14)), noise[6:0]};
+    if (id[31:28] == 4'hC) return id[16] ? pair_partner(id, dim) : pair_base(id, dim);
     if (id[31:28] == 4'hB) return special_value((dim + 5 * (dim / 16) + int'(id[3:0])) % 16, noise);
     return bf16_from_real(real'(int'(noise[40:32] % 9'd511) - 255));
   endfunction

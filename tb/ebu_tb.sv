@@ -753,6 +753,45 @@ module ebu_tb;
     send_bag(ids);
   endtask
 
+  // bags of one or two samples on pair rows, checked bit for bit
+  task automatic send_pairs(input int count, input int rows);
+    logic [31:0] bases[$];
+    logic [31:0] base;
+    logic [31:0] partner;
+    logic [15:0] first;
+    logic [15:0] second;
+    int scale;
+    int tag;
+    for (int i = 0; i < rows; i++) bases.push_back({4'hC, 11'(rng.below(1 << 11)), 1'b0, 7'(rng.below(128)), 9'(rng.below(512))});
+    for (int i = 0; i < count; i++) begin
+      base = bases[rng.below(rows)];
+      partner = base | 32'h0001_0000;
+      case (rng.below(8))
+        0: scale = rng.range(100, 127);
+        1: scale = rng.range(-126, -100);
+        default: scale = rng.range(-8, 8);
+      endcase
+      first = {1'(rng.below(2)), 8'(127 + scale), base[15:9]};
+      second = {first[15], 8'(127 + scale), 7'h0};
+      if (rng.chance(25))
+        second = {1'(rng.below(2)), 8'(clamp(127 + scale + rng.range(-30, 30), 1, 254)), 7'(rng.below(128))};
+      tag = next_tag();
+      if (rng.chance(10)) begin
+        send(rng.chance(50) ? base : partner, rng.chance(50) ? first : second, tag, 1);
+      end else if (rng.chance(50)) begin
+        send(base, first, tag, 0);
+        send(partner, second, tag, 1);
+      end else begin
+        send(partner, second, tag, 0);
+        send(base, first, tag, 1);
+      end
+    end
+  endtask
+
+  function automatic int clamp(input int value, input int low, input int high);
+    return value < low ? low : (value > high ? high : value);
+  endfunction
+
   // fills every bag slot with a nonzero sum, so that a slot that is not cleared shows
   task automatic dirty_slots();
     logic [31:0] ids[$];
@@ -1000,6 +1039,10 @@ module ebu_tb;
       end
     end
 
+    note("pair rows, one or two samples a bag");
+    send_pairs(240, 24);
+    wait_drained(8000);
+
     note("random values, judged within the bound");
     traffic_hot.delete();
     for (int i = 0; i < 8; i++) traffic_hot.push_back(32'hA000_0000 + 32'(rng.below(1 << 16)));
@@ -1097,6 +1140,10 @@ module ebu_tb;
     if (rate < 125) fail($sformatf("double_rows_per_kcycle %0d is under the floor of 125", rate));
     traffic_stop();
     wait_drained(3000);
+
+    note("pair rows, one or two samples a bag");
+    send_pairs(400, 32);
+    wait_drained(8000);
   endtask
 
   // distinct IDs, at most four to a set under the active matrix
@@ -1387,6 +1434,44 @@ module ebu_tb;
     reg_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
+  // integer rows of any other set
+  function automatic logic [31:0] fill_id(input logic [5:0] set);
+    logic [31:0] id;
+    do id = 32'h0D00_0000 + 32'(rng.below(1 << 22));
+    while (set_of(id, hash_active) == set);
+    return id;
+  endfunction
+
+  // Bypass misses share bags with misses of other sets, so that ordinary fills land between bypass replays.
+  // The read of one bypass row is held at times, so that several samples merge into its entry first.
+  task automatic bypass_among_fills(input logic [31:0] bypass_ids[$], input logic [5:0] set, input int bags);
+    logic [31:0] ids[$];
+    logic [31:0] held;
+    for (int b = 0; b < bags; b++) begin
+      held = bypass_ids[rng.below(bypass_ids.size())];
+      if (b % 3 == 0) begin
+        u_mem.hold_match = 1;
+        u_mem.hold_row = held;
+        u_mem.hold_len = 3;
+      end
+      ids.delete();
+      for (int k = 0; k < 8; k++)
+        ids.push_back(rng.chance(45) ? held : (rng.chance(30) ? bypass_ids[rng.below(bypass_ids.size())] : fill_id(set)));
+      send_bag(ids);
+      if (b % 3 == 0) begin
+        ids.delete();
+        for (int k = 0; k < 4; k++) ids.push_back(rng.chance(50) ? held : fill_id(set));
+        send_bag(ids);
+        while (u_idx.pending.size() > 0) @(posedge clk);
+        cycles(rng.range(20, 80));
+        u_mem.hold_match = 0;
+        u_mem.release_held();
+      end
+      cycles(rng.range(0, 30));
+    end
+    wait_drained(8000);
+  endtask
+
   task automatic run_retire();
     logic [31:0] a;
     logic [31:0] b;
@@ -1395,6 +1480,7 @@ module ebu_tb;
     logic [31:0] misses[$];
     logic [31:0] ids[$];
     logic [5:0] set;
+    logic [31:0] value;
     int partition;
     bring_up();
     program_hash(1);
@@ -1444,6 +1530,9 @@ module ebu_tb;
     end
     wait_drained(6000);
 
+    note("bypass rows among fills of other sets");
+    bypass_among_fills(misses, set, 12);
+
     note("a retired way counts against a lock");
     lock_command(a, 2, LOCK_OK);
     lock_command(a, 1, LOCK_REFUSED);
@@ -1454,6 +1543,44 @@ module ebu_tb;
     end
     wait_drained(4000);
     reg_expect(REG_RETIRE_COUNT, 32'h1, 32'hFFFF_FFFF);
+
+    note("after a sweep, a row retired with samples of it merged on both sides of the retirement");
+    program_hash(1);
+    set = 6'(rng.below(64));
+    a = id_of_set(set, 4'h0);
+    b = id_of_set(set, 4'h0);
+    c = id_of_set(set, 4'h0);
+    r = id_of_set(set, 4'h0);
+    ids = '{a, b, c};
+    foreach (ids[i]) begin
+      send_one(ids[i]);
+      wait_drained(2000);
+      lock_command(ids[i], 1, LOCK_OK);
+    end
+    partition = rng.below(4);
+    inject(partition, 1, 1, r);
+    for (int i = 0; i < 4; i++) begin
+      ids.delete();
+      ids.push_back(r);
+      ids.push_back(i % 2 ? a : fill_id(set));
+      ids.push_back(r);
+      if (i > 1) ids.push_back(r);
+      send_bag(ids);
+    end
+    wait_drained(6000);
+    reg_expect(REG_RETIRE_COUNT, 32'h2, 32'hFFFF_FFFF);
+    reg_read(REG_PARITY_COUNT, value);
+    if (value < 32'h8) fail($sformatf("PARITY_COUNT reads %0d after two retirements with RETRY_LIMIT 3", value));
+    expect_irq_status(4'b0011);
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    irq_known(4'h0);
+    retired_in_set[set] = 1;
+    reg_write(REG_INJECT, 32'h0);
+    refetch_allowed = 0;
+    misses.delete();
+    for (int i = 0; i < 3; i++) misses.push_back(id_of_set(set, 4'h0));
+    misses.push_back(r);
+    bypass_among_fills(misses, set, 9);
     way_check = 0;
     reg_write(REG_IRQ_ENABLE, 32'h0);
   endtask
