@@ -11,12 +11,13 @@ what goes into the command register, keeps the parity report window, and
 tracks bags, drains and credits. The partitions apply the commands in bus
 order.
 
-Every piece of state that a lookup reads (tag words, reserved ways and the
-miss-queue keys) is changed only by the lookup itself or in a cycle in which
-no lookup is in its tag read or compare stage. These cycles are called quiet
-cycles below. This one rule replaces the replay of a lookup that has passed
-its tag read, so a lookup is never replayed and a hit never waits once it has
-been taken.
+Every piece of state that a lookup reads (tag words, reserved bits and the
+miss-queue keys) is changed only by the lookup itself or in a quiet cycle, a
+cycle in which no lookup is in its tag read (L2) or compare (L3) and no lock
+writes its tag word. A lookup therefore never sees an update between its read
+and its compare, so no lookup is replayed and a hit never waits once it has
+been taken. The install, which the plan allows to block and replay a lookup,
+waits instead for a quiet cycle.
 
 Lookup pipeline
 ---------------
@@ -33,8 +34,8 @@ sample in cycle 1, and ``head_take`` is asserted in that cycle.
      - work
    * - 1
      - L1
-     - take decision, miss-queue entry and payload word handed over, hash of
-       the ID, all registered into L2
+     - take decision, free miss-queue entry and payload word handed over,
+       hash of the ID, all registered into L2
    * - 2
      - L2
      - tag SRAM read of all four ways, miss-queue CAM compare of the ID,
@@ -44,7 +45,7 @@ sample in cycle 1, and ``head_take`` is asserted in that cycle.
      - L3
      - tag compare and hit way. A hit is loaded into the command register. A
        miss appends to the matching entry or turns the handed-over entry into
-       a new one, and its slot is given to a staged replay or a lone drain
+       a new one, and its slot goes to a staged replay or a pending drain
    * - 4
      - bus
      - ``cmd_`` ports driven from the command register, partition input
@@ -59,38 +60,10 @@ sample in cycle 1, and ``head_take`` is asserted in that cycle.
 No register stage was added to the planned hit path. The last accumulator
 write lands in cycle 12 with four lanes and in cycle 16 with two, so the
 16-cycle budget keeps its four cycles of margin with four lanes and none with
-two. Cycle 1 is the cycle after the head register is loaded. A sample that
-arrives at an empty unit is therefore taken in the cycle after its handshake
-unless a command slot or a resource is still busy, and a wait in the head
-register adds to the latency seen at the ports (at most ``SLOT_CYCLES`` - 1
-cycles for the slot).
-
-Stage budgets
-~~~~~~~~~~~~~
-
-The longest paths are in L3 and in the quiet-cycle actions. The tag SRAMs
-deliver 251 ps after the clock at the slow corner with the grade's derate,
-which leaves about 940 ps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - logic
-   * - L1 take
-     - flop state, bag state mux (32 to 1), take AND, head register to hash XOR
-       trees (5 levels) and L2 register
-   * - L2 CAM
-     - 32-bit compare with 64 keys, 64-input encode, register
-   * - L3 hit
-     - SRAM output, 26-bit compare, valid and reserved, 4-way OR, command
-       register mux select, list append enables
-   * - quiet action
-     - registered candidate, 64-to-1 mux of the candidate's condition, one
-       decoded flop write or one SRAM write
-   * - fetch arrival
-     - input register, 64-to-1 mux of the entry's destination, buffer
-       address mux, SRAM input
+two. Counted from the port, a sample that arrives at an empty unit waits in
+the head register while a command slot or a miss-queue entry is still busy.
+The slot adds at most ``SLOT_CYCLES`` - 1 cycles, which the four-lane margin
+covers and the two-lane build does not.
 
 Command slots
 -------------
@@ -117,29 +90,30 @@ until the next command may be loaded.
      - ``SLOT_CYCLES``
    * - miss or lock in L3
      - always
-     - staged replay, else pending lone drain, in the same cycle
-     - unchanged
+     - staged replay, else a pending lone drain, in the same cycle
+     - 0 when the slot stays empty, else unchanged
 
-A slot reserved by a take therefore always holds its command, and a hit needs
-no arbitration after L1. A miss frees its slot in L3. Because a replay is
-staged ahead (payload read, partition mask and row known), it takes the freed
-slot with the late hit signal as the only select.
+A slot reserved by a take always holds its command, and a hit needs no
+arbitration after L1. A miss frees its slot in L3, and because a replay is
+staged ahead (payload read, mask and row known), it takes the freed slot with
+the late hit signal as its only select. A slot that stays empty lets the next
+command follow at once, since the previous load was at least ``SLOT_CYCLES``
+cycles earlier. A sample whose ID matched a miss-queue key in L2 cannot hit,
+so when nothing is staged the next take may go in its L3 cycle.
 
 Takes have priority over scheduled replays and lone drains, so that replays
-use the slots freed by later misses. A staged replay that has waited
-``REPLAY_PATIENCE`` cycles, or a pending drain that has waited
-``DRAIN_PATIENCE`` cycles, blocks the next take and goes in the following
-slot. The values are constants of ``ebu_dispatch``.
-
+use the slots freed by later misses. A staged replay that has waited 64 cycles
+(``REPLAY_PATIENCE``), or a pending drain that has waited 250 cycles
+(``DRAIN_PATIENCE``), holds back the next take and goes in the following slot.
 A drain rides on a row command when that command is the first of its bag on
-the bus. ``ebu_dispatch`` keeps a bus bit per bag slot, set when a command of
-the bag is loaded and cleared when the bag's drain is loaded.
+the bus. ``ebu_dispatch`` keeps a bus bit per bag slot, set by each row
+command of the bag and cleared by its drain.
 
 Fill beats use the fill half of the command register. They are held back in
-every cycle in which a row command may be loaded, which is known one cycle
-ahead (a lookup in L2, or a replay scheduled for the next cycle), so a fill
-beat never meets a row command in a partition. A lone drain does not hold
-back fill beats.
+every cycle that may load a row command, which is known one cycle ahead (a
+lookup in L2, or a replay scheduled for the next cycle), so a fill beat never
+meets a row command in a partition. A lone drain does not hold back fill
+beats.
 
 Tag state
 ---------
@@ -165,13 +139,14 @@ Tag state
      - first way to try in the set's next victim choice
 
 A lookup hits a way when the word is valid, the tag matches and the way is
-not reserved. When a victim is chosen, its word is written with the new tag
-and valid set, and its reserved bit is set in the same cycle. The row becomes
-visible when the reserved bit is cleared, which is the install. No tag SRAM
-write is needed at the install, and no lookup can see the new tag earlier.
+not reserved. The victim's word is written with the new tag and valid set in
+the cycle it is chosen, and its reserved bit is set in the same cycle, so the
+way matches no lookup from then on. The row becomes visible when the entry
+releases the reserved bit, which is the install. A way reserved for a parity
+refetch keeps its word and is hidden by its reserved bit alone.
 
 Victim choice takes the first way, from the set's pointer on, that is neither
-locked, retired, reserved nor named by a command in the report window. If
+locked, retired, reserved nor named by a row command in the report window. If
 every way of the set is locked or retired, the entry is served in bypass. If
 ways exist but none is free now, the entry waits and is tried again.
 
@@ -183,12 +158,12 @@ ways exist but none is free now, the entry waits and is tried again.
      - tag word
      - reserved
      - lock copy
-   * - victim choice
-     - quiet
+   * - victim choice, with its read issued
+     - quiet, read port free
      - new tag, valid
      - set
      -
-   * - parity error on a hit
+   * - first parity error on a hit's way
      - quiet
      -
      - set
@@ -200,7 +175,7 @@ ways exist but none is free now, the entry waits and is tried again.
      -
    * - retirement
      - quiet
-     - valid clear, lock set
+     - lock set, valid clear
      - cleared
      - set
    * - lock or unlock
@@ -217,14 +192,13 @@ ways exist but none is free now, the entry waits and is tried again.
 Quiet cycles
 ~~~~~~~~~~~~
 
-A cycle is quiet when L2 and L3 are empty and no lock writes its tag word.
-One action is done in a quiet cycle, chosen in the order: parity error, retirement,
-release, victim choice. A lookup whose tag read is in cycle n reads every
-action of a cycle before n, and no action can happen in cycle n or n + 1, so
-its compare in L3 and its list append see one consistent state. Takes are
-at least ``SLOT_CYCLES`` cycles apart, so at least two of every four cycles
-are quiet under a stream of hits. A pending parity error blocks takes and
-scheduled loads until it is done, which takes at most three cycles.
+One action is done in a quiet cycle, chosen in the order: parity error,
+retirement, release, victim choice. A lookup whose tag read is in cycle n sees
+every action of a cycle before n, and no action can happen in cycle n or
+n + 1, so its compare and its list append see one consistent state. Under a
+stream of hits at least two of every four cycles are quiet. A pending parity
+error holds back takes and scheduled loads until it is done, which takes at
+most three cycles, before the next report can arrive.
 
 Miss queue
 ----------
@@ -232,7 +206,7 @@ Miss queue
 The queue has 64 entries and 64 payload words. A take hands over one free
 entry and one free word, and a lookup is not taken when either is missing.
 The payload word holds the sample from its take until its last report has
-returned. The entry is used as follows.
+returned.
 
 .. list-table::
    :header-rows: 1
@@ -280,39 +254,37 @@ returned. The entry is used as follows.
      - refetched beats held, to be copied into the data SRAMs
    * - ``LIVE``
      - yes
-     - replays from the list. Released when the list is empty and no command
-       of the entry is in the report window
+     - replays from the list. Released when the list is empty, nothing of it
+       is staged and none of its commands is in the report window
    * - ``PAUSE``
      - yes
-     - parity error seen, waiting until no command of the entry is in the
+     - parity error seen, waiting until none of its commands is in the
        report window
 
 Each entry holds the ID (the CAM key), the set and way, a fill-buffer row
 when it has one, the partitions and halves of its current read, the halves
-held in its fill-buffer row, the retry count, the beat counters and the head
-and tail of its list. The list's next pointers (6 bits) and the partition
-masks (4 bits) of the 64 payload words are flops beside the payload SRAM,
-which holds weight, bag and last. A next pointer in the SRAM would need a
-read and a write of the old tail at each append.
+held in its fill-buffer row, the beat counters and the head and tail of its
+list. The keys and sets are written in L2 under one clock gate per entry. The
+list's next pointers (6 bits), the partition masks (4 bits) and the failed
+retries (4 bits) of the 64 payload words are flops beside the payload SRAM,
+which holds weight and bag. A next pointer in the SRAM would need a read and
+a write of the old tail at each append. A list takes one append (in L3 or in
+a parity action) and one removal at its head (in the cycle after a replay is
+loaded) per cycle, and both may hit the same list.
 
-A list takes one append (in L3 or in a parity action) and one removal at its
-head (in the cycle after a replay is loaded) per cycle, and both may hit the
-same list.
+An entry keeps its way reserved until its last report has returned, and is
+released with the reservation in one quiet cycle. New samples of the ID
+merge into the entry until then, so no lookup can hit a way whose last
+replay may still fail, and a parity error always finds the entry that owns
+the way.
 
-Replay staging
-~~~~~~~~~~~~~~
+Reads
+~~~~~
 
-One replay is staged at a time. A round-robin choice among ``LIVE`` entries
-with a non-empty list names the entry, the payload SRAM is read in the next
-cycle that has no L2 write, and the staged command (row, opcode, mask, bag,
-weight) is then ready for ``ebu_dispatch``. A bypass replay first has its
-beats sent from the entry's fill-buffer row with ``cmd_fill_bypass``, and
-only when no bypass command is still in the report window. A bypass replay
-whose mask needs a half that the row does not hold sends its entry back to
-``READ`` for that half.
-
-Reads and the fill buffer
--------------------------
+One candidate is taken in turn among the entries that need a read. A new miss
+gets its victim in the cycle in which its read is issued, which must be quiet
+and have the read address register free. A candidate that finds no free way
+steps aside for the next one.
 
 .. list-table::
    :header-rows: 1
@@ -326,13 +298,29 @@ Reads and the fill buffer
      - 0
      - the command bus, through the beat queue when the bus is busy
    * - parity refetch
-     - 1 (3 when both halves failed)
+     - 1, or 3 when both halves failed
      - 0 for partitions 0 and 2, 64 for 1 and 3
      - the entry's fill-buffer row, then copied to the failing partitions
-   * - bypass, or missing half after retirement
+   * - bypass, or a missing half after retirement
      - 3 or 1
      - as above
      - the entry's fill-buffer row
+
+Replay staging
+~~~~~~~~~~~~~~
+
+Two replays of different entries are staged at a time, and the front one is
+offered to ``ebu_dispatch``. A round-robin choice among ``LIVE`` entries with
+a waiting sample names the entry, the payload SRAM is read in the next cycle
+without an L2 write, and the staged command (row, opcode, mask, bag, weight)
+is then ready. A bypass replay first has its beats sent from the entry's
+fill-buffer row with ``cmd_fill_bypass``, and only from the front slot and
+only when no bypass command is in the report window. A bypass replay whose
+mask needs a half that the row does not hold sends its entry back to ``READ``
+for that half.
+
+Fill buffer
+-----------
 
 The 64 x 256 fill buffer holds a 48-beat queue (addresses 0 to 47) and four
 held rows (48 to 63). Every read has its destination when it is issued: a
@@ -343,14 +331,15 @@ register and one more, so the queue never overflows and always drains.
 The buffer has one port. A returning beat for the bus goes straight into the
 fill register when the fill half is free and no buffer read owns it, and into
 the queue otherwise. A buffer read is started only in a cycle without a write
-and only when the fill half is known to be free in the next cycle, so the
-read data always has a place.
+and only when the fill half is known to be free in the next cycle, so the read
+data always has a place. Held rows are copied or sent one at a time, with
+bypass beats ahead of queue reads.
 
 Parity injection is applied as a beat for the data SRAMs is loaded into the
-fill register. When ``INJECT`` is armed and the beat is the first beat of the
+fill register. When ``INJECT`` is armed, the beat is the first beat of the
 chosen partition's slice (beat ``2 * (p % 2)`` with mask bit p set) and, with
 ``MATCH``, the read's ID equals ``INJECT_ID``, the beat carries
-``cmd_fill_inject[p]``. Beats for the bypass buffer are never injected.
+``cmd_fill_inject[p]``. Beats for the bypass buffers are never injected.
 
 Report window
 -------------
@@ -358,12 +347,12 @@ Report window
 Each row command holds one of four window slots from its load until its
 report has been handled. The slot number is the command's token. A slot
 holds the command's entry, placeholder entry, payload word, set and way, bag
-and mask.
+and whether it is a hit or a bypass apply.
 
 A clean report frees the payload word, frees the placeholder entry of a hit
 and counts the sample as done for its bag. A report with an error is held
 until a quiet cycle and then handled as below. Only one error is pending at a
-time, and the next report cannot come before it is done.
+time, and the next report cannot arrive before it is done.
 
 .. list-table::
    :header-rows: 1
@@ -373,21 +362,23 @@ time, and the next report cannot come before it is done.
    * - hit, first error on its way
      - the placeholder becomes an entry in ``PAUSE`` for the failing
        partitions, with the sample in its list and the way reserved. Every
-       other hit in the window on the same way is pointed at this entry
+       other hit in the window on the same way reports to this entry from then
+       on
    * - hit pointed at an entry, or replay
      - the sample is appended to the entry's list with the failing partitions
-       as its mask. An entry in ``LIVE`` goes to ``PAUSE``
-   * - bypass replay
+       as its mask, and an entry in ``LIVE`` goes to ``PAUSE``
+   * - bypass apply
      - appended again, no refetch
 
 An entry in ``PAUSE`` waits until none of its commands is in the window, so
-that every error of the round has been collected. It then refetches the
-failing partitions' halves into a fill-buffer row, copies them into the data
-SRAMs and goes back to ``LIVE``. An error of a replay issued after a refetch
-counts as a failed retry (once per round). When the count has reached
-``RETRY_LIMIT``, the row is retired instead, ``event_retired`` is raised, and
-the entry continues in bypass from the beats already in its row. A
-``RETRY_LIMIT`` of 0 retires at the first error.
+that every error of the round is collected and one read serves them. It then
+refetches the failing partitions' halves into a fill-buffer row, copies them
+into the data SRAMs and goes back to ``LIVE``. The failed retries are counted
+per sample, and the first error of a sample is not a retry. When a sample
+that has failed ``RETRY_LIMIT`` retries fails again, the row is retired,
+``event_retired`` is raised, and the entry continues in bypass from the beats
+already in its row, reading any half that a waiting sample needs and the row
+lacks.
 
 Bags and drains
 ---------------
@@ -414,18 +405,19 @@ Bags and drains
 A bag is complete when it is closed and its count is zero. It is then pushed
 into a 32-entry drain queue, so vectors leave in the order of completion. The
 head of the drain queue is drained when a credit is left. ``ebu_dispatch``
-starts with ``DRAIN_CREDITS`` and gets one back with ``credit_return``. The
-take of a sample whose bag slot is closed waits until the drain is loaded.
+starts with ``DRAIN_CREDITS`` credits and gets one back with
+``credit_return``. The take of a sample whose bag slot is closed waits until
+the drain is loaded.
 
 Lock commands
 -------------
 
 A lock request waits until the samples held in ``ebu_ingress`` at the time of
 the request have been taken, and then enters the pipeline in place of a
-sample. In L3 a resident row (hit) gets result 0, a row that is not resident
-or is reserved gets result 1, and a lock of a way whose three partners are
-locked or retired gets result 2. The tag word and the lock copy are written
-in the next cycle, with ``lock_done``.
+sample. In L3 a resident row gets result 0, a row that is not resident or is
+reserved gets result 1, and a lock of a way whose three partners are locked
+or retired gets result 2. The tag word and the lock copy are written in the
+next cycle, with ``lock_done``.
 
 Reset, sweep, hash apply and stop
 ---------------------------------
@@ -433,7 +425,8 @@ Reset, sweep, hash apply and stop
 After reset the tag SRAMs are swept in 64 cycles, one address of all four a
 cycle, with ``idx_tready``, ``mem_arvalid`` and ``mem_rready`` low and
 ``core_ready`` low. The sweep starts in the first cycle after the
-synchronized reset is released.
+synchronized reset is released, and ``idx_tready`` is high 68 cycles after
+the release of ``rst_n`` in the integration test.
 
 ``hash_apply`` stops takes and holds ``idx_tready`` low. When the pipeline,
 the miss queue and the report window are empty, the staged matrix is loaded
@@ -442,7 +435,8 @@ Bags stay open, and drains go on during the apply.
 
 ``stop`` holds ``idx_tready`` low. ``status_idle`` is high when no sample is
 held in ``ebu_ingress``, the pipeline, the miss queue or the report window,
-no read or fill beat is outstanding, no bag is open and every credit is back.
+no read or fill beat is outstanding, no bag is open, no lock is pending and
+every credit is back.
 
 Rules at shared resources
 -------------------------
@@ -454,7 +448,7 @@ Rules at shared resources
      - users
      - rule
    * - tag SRAM port
-     - L2 read, actions, lock write, sweep
+     - L2 read, victim and retirement writes, lock write, sweep
      - writes only in quiet cycles, the sweep only with nothing in flight
    * - reserved and lock bits, CAM keys
      - lookups, actions
@@ -463,7 +457,7 @@ Rules at shared resources
      - L2 write, replay staging read
      - the L2 write goes first
    * - command register
-     - hit, replay, lone drain, piggybacked drain
+     - hit, replay, lone drain, drain riding on a row command
      - slot reservation and ``gap``. A hit owns its reserved slot
    * - fill half of the command bus
      - new-miss beats, queue reads, held-row copies and bypass beats
@@ -472,8 +466,149 @@ Rules at shared resources
      - beat write, queue read, held-row read
      - writes first, a read only when the fill half is free next cycle
    * - partition bypass buffer
-     - bypass beats, bypass replays
-     - one bypass replay in flight, next beats only after its report
+     - bypass beats, bypass applies
+     - beats only from the front staging slot and with no bypass apply in
+       the window
    * - way chosen as victim
      - hits in the report window, parity refetch
      - excluded while a window command names it or while reserved
+   * - read address register
+     - reads of new misses, refetches, bypass rows
+     - one candidate at a time, in turn
+
+Verification
+------------
+
+``tests/control/run.sh`` builds ``ebu_top`` with all units, lints the control
+units with ``verilator --lint-only -Wall``, parses the top with Yosys
+``read_slang``, runs the Verilator integration tests of
+``tests/control/tb_control.sv`` and a four-state reset test under Icarus
+(``tb_reset.sv``). The integration bench drives the index stream, an AXI4
+memory with random latency and interleaving, and the AHB-Lite port, and
+checks every pooled vector bit for bit. Row values are small nonzero integers
+and weights are powers of two, so every sum is exact in any order. Monitors
+check that a hit is loaded exactly two cycles after its take, that each
+applied command writes its last sum 4 + ``SLOT_CYCLES`` cycles after the bus,
+that no fill beat meets a row command, that no ARID is reused while
+outstanding and that window slots are free when loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it drives
+   * - ``basic``
+     - random bags of 1 to 12 samples, 60% from a hot set
+   * - ``workload``
+     - the specification's sustained workload (bags of 32 to 64, 8 open,
+       80% hot IDs, memory latency 100 to 130), ``rows_per_kcycle``
+   * - ``single``
+     - bags of one and then two samples, ``rows_per_kcycle``
+   * - ``misses``
+     - new IDs only, first beat of every read returned first, 70% ``arready``
+   * - ``stall``
+     - memory returns 30% of cycles, pooled stream accepts 20% of cycles
+   * - ``parity_once``
+     - ``INJECT.ONCE`` on the first, missing sample of a bag after slots
+       held sums, then eight injections each followed by hits
+   * - ``parity_hit``
+     - a stored slice corrupted under a resident row, several hits on it in
+       the window
+   * - ``window``
+     - three ways locked, the fourth's slice bad, a miss to the set taken just
+       before the hits, 24 rounds
+   * - ``retire``
+     - ``INJECT.ALWAYS`` on one ID until the row retires, later samples in
+       bypass, ``cfg_irq``
+   * - ``locks``
+     - lock results 0, 1 and 2, a set left with no replaceable way served in
+       bypass, unlock
+   * - ``hash``
+     - a new hash matrix applied in mid-traffic with bags open
+   * - ``stop``
+     - ``CTRL.STOP`` at a bag boundary, ``STATUS.IDLE``, no sample accepted
+   * - ``reset``
+     - ``rst_n`` in mid-traffic with memory and stream reset with it
+
+Results
+~~~~~~~
+
+Every test above passes with four lanes at seeds 1 to 4 and with two lanes
+at seed 1. The figures are from these runs. The project's own bench
+(``signoff run signoff/ebu_top.toml --only bench``) passes all 16 of its items
+on the same RTL and reports 246 rows per 1,000 cycles for the sustained
+workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - four lanes
+     - two lanes
+   * - worst hit latency, cycle 0 to the last write
+     - 12
+     - 16
+   * - ``workload`` rows per 1,000 cycles (goal 240, floor 125)
+     - 240 to 243
+     - 122
+   * - ``single``, bags of one and of two
+     - 198, 200
+     - 119, 119
+   * - ``misses``, new IDs only
+     - 192
+     - 116
+   * - peak reads outstanding in ``misses``
+     - 55
+     - 42
+
+With two lanes the sustained runs stay a few rows under the floor of 125,
+which is also the ceiling. Slots left empty by misses that find no staged
+replay make up most of the difference.
+
+Each check was seen to fail on a changed copy of the RTL: a drain riding on
+a command that is not the first of its bag (partition assertion), the error
+mask not kept for a re-appended sample (three parity tests), victim choice
+among reserved ways (``basic``), injection turned off (``parity_once``,
+``retire``), victim choice ignoring the report window (``window``), the
+window not pointed at a converted entry (``parity_hit``), actions allowed
+while a lookup is in L2 (partition spacing assertion), drains without
+credits (drain buffer assertion) and a core register left without reset
+(four-state test). An entry released before its replays have reported was not
+caught by any test, because a released entry is seldom handed out again
+before the late error returns.
+
+The units were synthesized alone with Yosys and ABC against the LVT cells
+at the slow corner (``abc -D 1250``), without placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - of which flops
+   * - ``ebu_miss_queue``
+     - 41,500
+     - 6,060
+   * - ``ebu_tag_pipe``
+     - 5,850
+     -
+   * - ``ebu_dispatch``
+     - 5,080
+     -
+   * - ``ebu_fetch``
+     - 4,480
+     -
+
+With ``ebu_ingress``, ``ebu_cfg`` and ``ebu_out`` (about 9,800 cells) the
+top comes to about 67,000 cells, over the specification's ceiling of 36,000.
+The miss queue's per-entry update logic (about 26,000 cells for 64 entries)
+and its 64-to-1 read ports are most of it.
+
+The netlists were also sized and buffered by OpenROAD on a floorplan without
+placement, with a 1.25 ns clock, 35 ps uncertainty, a late derate of 1.10 and
+250 ps on every input, which is pessimistic for inputs that come from
+registers. ``ebu_tag_pipe`` closes with 51 ps, ``ebu_dispatch`` with 3 ps
+and ``ebu_fetch`` with 216 ps. ``ebu_miss_queue`` misses by 406 ps on the
+decode of a returning beat's entry, whose fan-out of 350 was left
+unbuffered. These are estimates without wires, and the paths that cross from
+``ebu_fetch`` into the miss queue's lookups and back were not timed.

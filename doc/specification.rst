@@ -75,7 +75,7 @@ Top-level units
    * - ``ebu_miss_queue``
      - 64 outstanding rows in a CAM keyed by ID, waiting samples in linked
        lists
-     - 1 x 64x28 (weight 16, bag 5, last 1, next 6)
+     - 1 x 64x28 (weight 16 and bag 5 of each waiting sample, the rest in flops)
    * - ``ebu_fetch``
      - AXI4 read master, fill buffer as an elastic store between
        ``mem_rdata`` and the command bus
@@ -236,9 +236,9 @@ Victim choice and reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The victim way is chosen when the read is issued, and from then on the way
-  is reserved. It is invalid, matches no lookup and cannot be chosen again. It
-  stays reserved until the last replay of its entry has been issued, and again
-  while a parity refetch for it is outstanding.
+  is reserved. It matches no lookup and cannot be chosen again. It stays
+  reserved until the last replay of its entry has reported parity, which
+  also covers a parity refetch for it.
 - A way stays out of victim choice until every hit and replay issued to it
   has reported parity. Otherwise a late error would refetch one ID's slice
   into a way that already holds another ID.

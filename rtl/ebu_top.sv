@@ -143,7 +143,6 @@ module ebu_top
   logic                 act_reserve;
   logic                 act_hold;
   logic                 act_release;
-  logic                 act_install;
   logic                 act_retire;
   logic [SET_W-1:0]     act_set;
   logic [WAY_W-1:0]     act_way;
@@ -340,7 +339,6 @@ module ebu_top
     .act_reserve (act_reserve),
     .act_hold    (act_hold),
     .act_release (act_release),
-    .act_install (act_install),
     .act_retire  (act_retire),
     .act_set     (act_set),
     .act_way     (act_way),
@@ -379,7 +377,6 @@ module ebu_top
     .act_reserve    (act_reserve),
     .act_hold       (act_hold),
     .act_release    (act_release),
-    .act_install    (act_install),
     .act_retire     (act_retire),
     .act_set        (act_set),
     .act_way        (act_way),

@@ -244,8 +244,8 @@ module ebu_dispatch
       end else if (replay_go || drain_go) begin
         gap <= 4'(SLOT_CYCLES);
       end else if (freed && !load_replay && !load_alone) begin
-        // a reserved slot left empty: the previous load was at least
-        // SLOT_CYCLES ago, so the next one may follow at once
+        // The previous load of an empty reserved slot was at least
+        // SLOT_CYCLES ago, so the next one may follow at once.
         gap <= '0;
       end else if (gap != 4'd0) begin
         gap <= gap - 4'd1;

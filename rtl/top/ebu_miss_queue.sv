@@ -38,7 +38,6 @@ module ebu_miss_queue
   output logic                 act_reserve,
   output logic                 act_hold,
   output logic                 act_release,
-  output logic                 act_install,
   output logic                 act_retire,
   output logic [SET_W-1:0]     act_set,
   output logic [WAY_W-1:0]     act_way,
@@ -135,7 +134,6 @@ module ebu_miss_queue
   logic [WAY_W-1:0]    entry_way [N];
   logic [1:0]          entry_buffer [N];
   logic [N-1:0]        has_way;
-  logic [N-1:0]        install;
   logic [N-1:0]        buffered;
   logic [N-1:0]        bypass;
   logic [N-1:0]        retire;
@@ -156,9 +154,8 @@ module ebu_miss_queue
   logic [N-1:0]        is_free;
   logic [N-1:0]        visible;
   logic [N-1:0]        staged;
-  logic [N-1:0]        want_victim;
+  logic [N-1:0]        want_issue;
   logic [N-1:0]        want_buffer;
-  logic [N-1:0]        want_read;
   logic [N-1:0]        want_send;
   logic [N-1:0]        want_stage;
   logic [N-1:0]        want_release;
@@ -180,13 +177,19 @@ module ebu_miss_queue
   logic                pop;
   logic [ENTRY_W-1:0]  pop_entry;
   logic [5:0]          pop_word;
+  logic [5:0]          pop_next;
+
+  // read issue, with the victim choice of a new miss
+  logic                issue_valid;
+  logic [ENTRY_W-1:0]  issue_entry;
+  logic                issue_victim;
+  logic [SET_W-1:0]    issue_set;
+  logic [1:0]          issue_halves;
+  logic [ENTRY_W-1:0]  issue_last;
+  logic                issue_done;
+  logic                issue_live;
 
   // actions of quiet cycles
-  logic                victim_valid;
-  logic [ENTRY_W-1:0]  victim_entry;
-  logic [SET_W-1:0]    victim_set;
-  logic [TAG_W-1:0]    victim_tag;
-  logic [ENTRY_W-1:0]  victim_last;
   logic                release_valid;
   logic [ENTRY_W-1:0]  release_entry;
   logic                retire_valid;
@@ -204,9 +207,10 @@ module ebu_miss_queue
   logic [ENTRY_W-1:0]  buffer_entry;
   logic [1:0]          buffer_row;
 
-  // read issue
-  logic                read_busy;
   logic                read_go;
+  logic [1:0]          arrive_count;
+  logic [2:0]          arrive_left;
+  logic [2:0]          sent_left;
 
   // sends of held rows
   logic                send_busy;
@@ -236,6 +240,11 @@ module ebu_miss_queue
   logic                pick_slot;
   logic [ENTRY_W-1:0]  stage_choice;
   logic                read_slot;
+  logic [ROW_W-1:0]    read_row;
+  logic                read_bypass;
+  logic [1:0]          read_have;
+  logic [1:0]          read_buffer;
+  logic [PARTS-1:0]    read_mask;
 
   // payload SRAM
   logic                payload_write;
@@ -274,9 +283,8 @@ module ebu_miss_queue
       visible[e] = (state[e] == PLACE) | (state[e] == READ) | (state[e] == FILL) | (state[e] == SEND)
                  | (state[e] == LIVE) | (state[e] == PAUSE);
       staged[e] = (stage_busy[0] & (stage_entry[0] == ENTRY_W'(e))) | (stage_busy[1] & (stage_entry[1] == ENTRY_W'(e)));
-      want_victim[e] = (state[e] == PLACE) & ~has_way[e] & ~bypass[e];
+      want_issue[e] = ((state[e] == PLACE) & ~has_way[e] & ~bypass[e]) | (state[e] == READ);
       want_buffer[e] = (state[e] == PLACE) & (has_way[e] | bypass[e]);
-      want_read[e] = state[e] == READ;
       want_send[e] = (state[e] == SEND) & ~(send_busy & ~send_staged & (send_owner == ENTRY_W'(e)));
       want_stage[e] = (state[e] == LIVE) & listed[e] & ~staged[e];
       want_release[e] = (state[e] == LIVE) & ~listed[e] & ~window_entries[e] & ~staged[e];
@@ -296,6 +304,29 @@ module ebu_miss_queue
       free_entry <= first_of(is_free);
       free_word <= first_of(~word_busy);
     end
+  end
+
+  // keys and sets, written in L2 under a clock gate of their own
+  for (genvar e = 0; e < N; e++) begin : g_key
+    logic key_clk;
+
+    ebu_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (payload_write & (l2_entry == ENTRY_W'(e))),
+      .scan_en  (scan_en),
+      .gated_clk(key_clk)
+    );
+
+    logic [ID_W-1:0]  stored_key;
+    logic [SET_W-1:0] stored_set;
+
+    always_ff @(posedge key_clk) begin
+      stored_key <= l2_id;
+      stored_set <= l2_set;
+    end
+
+    assign key[e] = stored_key;
+    assign entry_set[e] = stored_set;
   end
 
   // CAM compare in L2
@@ -319,25 +350,24 @@ module ebu_miss_queue
   assign do_error = quiet & error_valid;
   assign do_retire = quiet & ~error_valid & retire_valid & want_retire[retire_entry];
   assign do_release = quiet & ~error_valid & ~do_retire & release_valid & want_release[release_entry];
-  assign do_victim = quiet & ~error_valid & ~do_retire & ~do_release & victim_valid
-                   & want_victim[victim_entry] & (query_found | query_bypass);
+  assign do_victim = quiet & ~error_valid & ~do_retire & ~do_release & issue_live & issue_victim
+                   & (query_bypass | (query_found & read_ready));
 
   assign error_ack = do_error;
   assign error_convert = error_hit & (error_target == error_hold);
   assign error_failures = failures[error_word];
   assign error_retire = error_failures >= retry_limit;
 
-  assign query_set = victim_set;
+  assign query_set = issue_set;
 
   always_comb begin
     act_reserve = 1'b0;
     act_hold = 1'b0;
     act_release = 1'b0;
-    act_install = 1'b0;
     act_retire = 1'b0;
-    act_set = victim_set;
+    act_set = issue_set;
     act_way = query_way;
-    act_tag = victim_tag;
+    act_tag = read_id[ID_W-1:SET_W];
     if (do_error) begin
       act_hold = error_convert;
       act_set = error_set;
@@ -346,13 +376,10 @@ module ebu_miss_queue
       act_retire = 1'b1;
       act_set = entry_set[retire_entry];
       act_way = entry_way[retire_entry];
-      act_tag = key[retire_entry][ID_W-1:SET_W];
     end else if (do_release) begin
-      act_install = has_way[release_entry] & install[release_entry];
-      act_release = has_way[release_entry] & ~install[release_entry];
+      act_release = has_way[release_entry];
       act_set = entry_set[release_entry];
       act_way = entry_way[release_entry];
-      act_tag = key[release_entry][ID_W-1:SET_W];
     end else if (do_victim) begin
       act_reserve = query_found;
     end
@@ -361,24 +388,11 @@ module ebu_miss_queue
   // candidates for the actions, taken a cycle ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      victim_valid <= 1'b0;
-      victim_entry <= '0;
-      victim_last <= '0;
-      victim_set <= '0;
-      victim_tag <= '0;
       release_valid <= 1'b0;
       release_entry <= '0;
       retire_valid <= 1'b0;
       retire_entry <= '0;
     end else begin
-      // a victim candidate without a free way steps aside for the next one
-      if (!victim_valid || do_victim || !want_victim[victim_entry] || (quiet && !error_valid && !query_found && !query_bypass)) begin
-        victim_valid <= want_victim != '0;
-        victim_entry <= after_of(want_victim, victim_last);
-        victim_last <= after_of(want_victim, victim_last);
-        victim_set <= entry_set[after_of(want_victim, victim_last)];
-        victim_tag <= key[after_of(want_victim, victim_last)][ID_W-1:SET_W];
-      end
       if (!release_valid || do_release || !want_release[release_entry]) begin
         release_valid <= want_release != '0;
         release_entry <= first_of(want_release);
@@ -416,35 +430,52 @@ module ebu_miss_queue
     end
   end
 
-  // read issue
+  // read issue, one entry at a time in turn
+  // A new miss gets its victim in the cycle its read is issued, which must be
+  // a quiet one. A candidate that finds no free way steps aside for the next,
+  // and a candidate is checked again before use, since it was taken a cycle
+  // ahead.
+  assign issue_live = issue_valid & want_issue[issue_entry];
+  assign read_valid = issue_live & (~issue_victim | do_victim & query_found);
   assign read_go = read_valid & read_ready;
-  assign read_id = key[read_entry];
-  assign read_half = (halves[read_entry] == 2'b11) ? 2'b00 : {1'b1, halves[read_entry][1]};
+  assign read_entry = issue_entry;
+  assign read_half = (issue_halves == 2'b11) ? 2'b00 : {1'b1, issue_halves[1]};
+  assign issue_done = ~issue_live | read_go | (do_victim & ~query_found)
+                    | (issue_victim & quiet & ~error_valid & ~do_retire & ~do_release & ~query_found & ~query_bypass);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_busy <= 1'b0;
-      read_entry <= '0;
-    end else if (read_go) begin
-      read_busy <= 1'b0;
-    end else if (!read_busy && want_read != '0) begin
-      read_busy <= 1'b1;
-      read_entry <= first_of(want_read);
+      issue_valid <= 1'b0;
+      issue_entry <= '0;
+      issue_victim <= 1'b0;
+      issue_set <= '0;
+      issue_halves <= '0;
+      issue_last <= '0;
+      read_id <= '0;
+    end else if (!issue_valid || issue_done) begin
+      issue_valid <= want_issue != '0;
+      issue_entry <= after_of(want_issue, issue_last);
+      issue_last <= after_of(want_issue, issue_last);
+      issue_victim <= state[after_of(want_issue, issue_last)] == PLACE;
+      issue_set <= entry_set[after_of(want_issue, issue_last)];
+      issue_halves <= halves[after_of(want_issue, issue_last)];
+      read_id <= key[after_of(want_issue, issue_last)];
     end
   end
-
-  assign read_valid = read_busy;
 
   // destinations of returning and leaving beats
   assign arrive_row = {entry_set[arrive_entry], entry_way[arrive_entry]};
   assign arrive_mask = fill_mask[arrive_entry];
-  assign arrive_beat = {halves[arrive_entry] == 2'b10, 1'b0} + received[arrive_entry];
+  assign arrive_count = received[arrive_entry];
+  assign arrive_left = left[arrive_entry];
+  assign sent_left = left[sent_entry];
+  assign arrive_beat = {halves[arrive_entry] == 2'b10, 1'b0} + arrive_count;
   assign arrive_buffered = buffered[arrive_entry];
   assign arrive_buffer = entry_buffer[arrive_entry];
   assign leave_row = {entry_set[leave_entry], entry_way[leave_entry]};
   assign leave_mask = fill_mask[leave_entry];
 
-  // sends of held rows: refetched slices to the data SRAMs, or a bypass replay's beats
+  // sends of held rows, refetched slices to the data SRAMs or a bypass replay's beats
   assign send_pick = first_of(want_send);
 
   always_comb begin
@@ -493,6 +524,11 @@ module ebu_miss_queue
   assign payload_write = l2_valid & ~l2_lock;
   assign read_slot = (stage[front] == STAGE_READ) ? front : back;
   assign payload_read = (stage[read_slot] == STAGE_READ) & ~payload_write;
+  assign read_row = {entry_set[stage_entry[read_slot]], entry_way[stage_entry[read_slot]]};
+  assign read_bypass = bypass[stage_entry[read_slot]];
+  assign read_have = have[stage_entry[read_slot]];
+  assign read_buffer = entry_buffer[stage_entry[read_slot]];
+  assign read_mask = word_mask[stage_word[read_slot]];
 
   for (genvar k = 0; k < 2; k++) begin : g_stage
     assign stage_busy[k] = stage[k] != STAGE_IDLE;
@@ -523,11 +559,11 @@ module ebu_miss_queue
           STAGE_READ: begin
             if (payload_read && read_slot == k[0]) begin
               stage[k] <= STAGE_DATA;
-              stage_row[k] <= {entry_set[stage_entry[k]], entry_way[stage_entry[k]]};
-              stage_bypass[k] <= bypass[stage_entry[k]];
-              stage_mask[k] <= word_mask[stage_word[k]];
-              stage_have[k] <= have[stage_entry[k]];
-              stage_buffer[k] <= entry_buffer[stage_entry[k]];
+              stage_row[k] <= read_row;
+              stage_bypass[k] <= read_bypass;
+              stage_mask[k] <= read_mask;
+              stage_have[k] <= read_have;
+              stage_buffer[k] <= read_buffer;
             end
           end
           STAGE_DATA: begin
@@ -624,6 +660,7 @@ module ebu_miss_queue
   assign pop = replay_issue;
   assign pop_entry = stage_entry[front];
   assign pop_word = stage_word[front];
+  assign pop_next = next_word[pop_word];
 
   // payload words: busy, next pointer, mask, failed retries
   always_ff @(posedge clk) begin
@@ -639,121 +676,165 @@ module ebu_miss_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (payload_write) begin
-      failures[l2_word] <= '0;
-    end
-    if (init) begin
-      word_mask[init_word] <= do_error ? error_mask : '1;
-    end
-    if (append) begin
-      word_mask[append_word] <= append_mask;
-      if (listed[append_entry] && !(pop && pop_entry == append_entry && head[append_entry] == tail[append_entry])) begin
-        next_word[tail[append_entry]] <= append_word;
+  // one write of each field a cycle, the list link to the old tail
+  logic                link;
+  logic [5:0]          link_word;
+  logic                mark;
+  logic [5:0]          mark_word;
+  logic [PARTS-1:0]    mark_mask;
+
+  assign link = append & listed[append_entry]
+              & ~(pop & (pop_entry == append_entry) & (head[append_entry] == tail[append_entry]));
+  assign link_word = tail[append_entry];
+  assign mark = init | append;
+  assign mark_word = init ? init_word : append_word;
+  assign mark_mask = (init && !do_error) ? '1 : append_mask;
+
+  for (genvar w = 0; w < 64; w++) begin : g_word
+    logic [5:0]       my_next;
+    logic [PARTS-1:0] my_mask;
+    logic [3:0]       my_failures;
+
+    always_ff @(posedge clk) begin
+      if (link && link_word == 6'(w)) begin
+        my_next <= append_word;
+      end
+      if (mark && mark_word == 6'(w)) begin
+        my_mask <= mark_mask;
+      end
+      if (payload_write && l2_word == 6'(w)) begin
+        my_failures <= '0;
+      end else if (do_error && !error_retire && error_word == 6'(w)) begin
+        my_failures <= error_failures + 4'd1;
       end
     end
-    if (do_error && !error_retire) begin
-      failures[error_word] <= error_failures + 4'd1;
-    end
+
+    assign next_word[w] = my_next;
+    assign word_mask[w] = my_mask;
+    assign failures[w] = my_failures;
   end
 
-  // entries
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int e = 0; e < N; e++) begin
-        state[e] <= FREE;
-      end
-      has_way <= '0;
-      install <= '0;
-      buffered <= '0;
-      bypass <= '0;
-      retire <= '0;
-      listed <= '0;
-    end else begin
-      for (int e = 0; e < N; e++) begin
-        logic this_init;
-        logic this_append;
-        logic this_pop;
-        logic single;
-        this_init = init & (init_entry == ENTRY_W'(e));
-        this_append = append & (append_entry == ENTRY_W'(e));
-        this_pop = pop & (pop_entry == ENTRY_W'(e));
-        single = head[e] == tail[e];
+  // entries, one block each so that every field is a plain register
+  for (genvar e = 0; e < N; e++) begin : g_entry
+    state_t           my_state;
+    logic             my_has_way;
+    logic             my_buffered;
+    logic             my_bypass;
+    logic             my_retire;
+    logic             my_listed;
+    logic [WAY_W-1:0] my_entry_way;
+    logic [1:0]       my_entry_buffer;
+    logic [PARTS-1:0] my_fill_mask;
+    logic [1:0]       my_halves;
+    logic [1:0]       my_have;
+    logic [1:0]       my_received;
+    logic [2:0]       my_left;
+    logic [5:0]       my_head;
+    logic [5:0]       my_tail;
+    logic             this_init;
+    logic             this_append;
+    logic             this_pop;
+    logic             single;
 
+    assign state[e] = my_state;
+    assign has_way[e] = my_has_way;
+    assign buffered[e] = my_buffered;
+    assign bypass[e] = my_bypass;
+    assign retire[e] = my_retire;
+    assign listed[e] = my_listed;
+    assign entry_way[e] = my_entry_way;
+    assign entry_buffer[e] = my_entry_buffer;
+    assign fill_mask[e] = my_fill_mask;
+    assign halves[e] = my_halves;
+    assign have[e] = my_have;
+    assign received[e] = my_received;
+    assign left[e] = my_left;
+    assign head[e] = my_head;
+    assign tail[e] = my_tail;
+
+    assign this_init = init & (init_entry == ENTRY_W'(e));
+    assign this_append = append & (append_entry == ENTRY_W'(e));
+    assign this_pop = pop & (pop_entry == ENTRY_W'(e));
+    assign single = my_head == my_tail;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        my_state <= FREE;
+        my_has_way <= 1'b0;
+        my_buffered <= 1'b0;
+        my_bypass <= 1'b0;
+        my_retire <= 1'b0;
+        my_listed <= 1'b0;
+      end else begin
+                
         // list
         if (this_init) begin
-          head[e] <= init_word;
-          tail[e] <= init_word;
-          listed[e] <= 1'b1;
+          my_head <= init_word;
+          my_tail <= init_word;
+          my_listed <= 1'b1;
         end else begin
           if (this_append) begin
-            tail[e] <= append_word;
+            my_tail <= append_word;
           end
           if (this_pop && single) begin
-            head[e] <= append_word;
-            listed[e] <= this_append;
+            my_head <= append_word;
+            my_listed <= this_append;
           end else if (this_pop) begin
-            head[e] <= next_word[pop_word];
+            my_head <= pop_next;
           end else if (this_append && !listed[e]) begin
-            head[e] <= append_word;
-            listed[e] <= 1'b1;
+            my_head <= append_word;
+            my_listed <= 1'b1;
           end
         end
 
         // take and lookup result
         if (take && free_entry == ENTRY_W'(e)) begin
-          state[e] <= TAKEN;
-        end
-        if (payload_write && l2_entry == ENTRY_W'(e)) begin
-          key[e] <= l2_id;
-          entry_set[e] <= l2_set;
+          my_state <= TAKEN;
         end
         if (l3_valid && !l3_lock && l3_entry == ENTRY_W'(e)) begin
           if (l3_hit) begin
-            state[e] <= HOLD;
-            entry_way[e] <= l3_way;
+            my_state <= HOLD;
+            my_entry_way <= l3_way;
           end else if (cam_hit) begin
-            state[e] <= FREE;
+            my_state <= FREE;
           end else begin
-            state[e] <= PLACE;
-            has_way[e] <= 1'b0;
-            install[e] <= 1'b0;
-            buffered[e] <= 1'b0;
-            bypass[e] <= 1'b0;
-            retire[e] <= 1'b0;
-            fill_mask[e] <= '1;
-            halves[e] <= 2'b11;
-            have[e] <= 2'b00;
+            my_state <= PLACE;
+            my_has_way <= 1'b0;
+            my_buffered <= 1'b0;
+            my_bypass <= 1'b0;
+            my_retire <= 1'b0;
+            my_fill_mask <= '1;
+            my_halves <= 2'b11;
+            my_have <= 2'b00;
           end
         end
 
         // clean report of a hit
         if (done_valid && done_free && done_hold == ENTRY_W'(e)) begin
-          state[e] <= FREE;
+          my_state <= FREE;
         end
 
         // parity error
         if (do_error && error_convert && error_hold == ENTRY_W'(e)) begin
-          state[e] <= PAUSE;
-          has_way[e] <= 1'b1;
-          install[e] <= 1'b0;
-          buffered[e] <= 1'b0;
-          bypass[e] <= 1'b0;
-          retire[e] <= error_retire;
-          fill_mask[e] <= error_mask;
-          have[e] <= 2'b00;
+          my_state <= PAUSE;
+          my_has_way <= 1'b1;
+          my_buffered <= 1'b0;
+          my_bypass <= 1'b0;
+          my_retire <= error_retire;
+          my_fill_mask <= error_mask;
+          my_have <= 2'b00;
         end
         if (do_error && !error_convert) begin
           if (error_hit && error_hold == ENTRY_W'(e)) begin
-            state[e] <= FREE;
+            my_state <= FREE;
           end
           if (error_target == ENTRY_W'(e)) begin
-            retire[e] <= retire[e] | error_retire;
+            my_retire <= retire[e] | error_retire;
             if (state[e] == PAUSE) begin
-              fill_mask[e] <= fill_mask[e] | error_mask;
+              my_fill_mask <= fill_mask[e] | error_mask;
             end else begin
-              state[e] <= PAUSE;
-              fill_mask[e] <= error_mask;
+              my_state <= PAUSE;
+              my_fill_mask <= error_mask;
             end
           end
         end
@@ -761,85 +842,84 @@ module ebu_miss_queue
         // end of a pause, when no command of the entry can still report
         if (resolve[e] && (bypass[e] || !retire[e])) begin
           if (bypass[e]) begin
-            state[e] <= LIVE;
+            my_state <= LIVE;
           end else if (buffered[e]) begin
-            state[e] <= READ;
-            halves[e] <= halves_of(fill_mask[e]);
+            my_state <= READ;
+            my_halves <= halves_of(fill_mask[e]);
           end else begin
-            state[e] <= PLACE;
-            halves[e] <= halves_of(fill_mask[e]);
+            my_state <= PLACE;
+            my_halves <= halves_of(fill_mask[e]);
           end
         end
         if (do_retire && retire_entry == ENTRY_W'(e)) begin
           if (buffered[e]) begin
-            state[e] <= LIVE;
+            my_state <= LIVE;
           end else begin
-            state[e] <= PLACE;
+            my_state <= PLACE;
           end
-          has_way[e] <= 1'b0;
-          install[e] <= 1'b0;
-          bypass[e] <= 1'b1;
-          retire[e] <= 1'b0;
+          my_has_way <= 1'b0;
+          my_bypass <= 1'b1;
+          my_retire <= 1'b0;
         end
 
         // release
         if (do_release && release_entry == ENTRY_W'(e)) begin
-          state[e] <= FREE;
+          my_state <= FREE;
         end
 
         // placement
-        if (do_victim && victim_entry == ENTRY_W'(e)) begin
+        if (do_victim && issue_entry == ENTRY_W'(e)) begin
           if (query_found) begin
-            state[e] <= READ;
-            has_way[e] <= 1'b1;
-            install[e] <= 1'b1;
-            entry_way[e] <= query_way;
+            my_has_way <= 1'b1;
+            my_entry_way <= query_way;
           end else begin
-            bypass[e] <= 1'b1;
+            my_bypass <= 1'b1;
           end
         end
         if (buffer_grant && buffer_entry == ENTRY_W'(e)) begin
-          state[e] <= READ;
-          buffered[e] <= 1'b1;
-          entry_buffer[e] <= buffer_row;
+          my_state <= READ;
+          my_buffered <= 1'b1;
+          my_entry_buffer <= buffer_row;
           if (bypass[e]) begin
-            halves[e] <= 2'b11;
+            my_halves <= 2'b11;
           end
         end
 
         // read and beats
-        if (read_go && read_entry == ENTRY_W'(e)) begin
-          state[e] <= FILL;
-          received[e] <= '0;
-          left[e] <= (halves[e] == 2'b11) ? 3'd4 : 3'd2;
+        if (read_go && issue_entry == ENTRY_W'(e)) begin
+          my_state <= FILL;
+          my_received <= '0;
+          my_left <= (issue_halves == 2'b11) ? 3'd4 : 3'd2;
         end
         if (arrive_valid && arrive_entry == ENTRY_W'(e)) begin
-          received[e] <= received[e] + 2'd1;
+          my_received <= arrive_count + 2'd1;
         end
-        if ((arrive_valid && buffered[e] && arrive_entry == ENTRY_W'(e))
-            || (sent_valid && sent_entry == ENTRY_W'(e))) begin
-          left[e] <= left[e] - 3'd1;
-          if (left[e] == 3'd1) begin
-            if (!buffered[e]) begin
-              state[e] <= LIVE;
-            end else if (bypass[e]) begin
-              state[e] <= LIVE;
-              have[e] <= have[e] | halves[e];
+        if (arrive_valid && arrive_buffered && arrive_entry == ENTRY_W'(e)) begin
+          my_left <= arrive_left - 3'd1;
+          if (arrive_left == 3'd1) begin
+            if (bypass[e]) begin
+              my_state <= LIVE;
             end else begin
-              state[e] <= SEND;
-              have[e] <= have[e] | halves[e];
+              my_state <= SEND;
             end
+            my_have <= have[e] | halves[e];
+          end
+        end
+        if (sent_valid && sent_entry == ENTRY_W'(e)) begin
+          my_left <= sent_left - 3'd1;
+          if (sent_left == 3'd1) begin
+            my_state <= LIVE;
           end
         end
         if (send_done && !send_staged && send_owner == ENTRY_W'(e)) begin
-          state[e] <= LIVE;
+          my_state <= LIVE;
         end
 
         // a bypass replay needing a half the held row lacks reads it first
         for (int k = 0; k < 2; k++) begin
           if (stage_abort[k] && stage_entry[k] == ENTRY_W'(e) && state[e] == LIVE && !(do_error && error_target == ENTRY_W'(e))) begin
-            state[e] <= READ;
-            halves[e] <= stage_need[k];
+            my_state <= READ;
+            my_halves <= stage_need[k];
           end
         end
       end
@@ -854,7 +934,7 @@ module ebu_miss_queue
       idle <= 1'b0;
     end else begin
       entries_used <= 7'($countones(~is_free));
-      idle <= (is_free == '1) & (stage_busy == 2'b00) & ~read_busy & ~send_busy;
+      idle <= (is_free == '1) & (stage_busy == 2'b00) & ~issue_valid & ~send_busy;
     end
   end
 

@@ -51,7 +51,6 @@ module ebu_tag_pipe
   input  logic                 act_reserve,
   input  logic                 act_hold,
   input  logic                 act_release,
-  input  logic                 act_install,
   input  logic                 act_retire,
   input  logic [SET_W-1:0]     act_set,
   input  logic [WAY_W-1:0]     act_way,
@@ -173,11 +172,13 @@ module ebu_tag_pipe
         write = 1'b1;
         address = l4_set;
         data = {l4_lock, 1'b1, l4_tag};
-      end else if ((act_install || act_retire) && act_way == way) begin
+      end else if ((act_reserve || act_retire) && act_way == way) begin
+        // A victim takes its new tag at once, hidden by its reserved bit until
+        // the release. A retired word keeps no tag.
         enable = 1'b1;
         write = 1'b1;
         address = act_set;
-        data = {act_retire, act_install, act_tag};
+        data = act_retire ? 28'h800_0000 : {2'b01, act_tag};
       end else if (l2_valid) begin
         enable = 1'b1;
       end
@@ -255,7 +256,7 @@ module ebu_tag_pipe
       if (act_reserve || act_hold) begin
         reserved[act_set][act_way] <= 1'b1;
       end
-      if (act_release || act_install || act_retire) begin
+      if (act_release || act_retire) begin
         reserved[act_set][act_way] <= 1'b0;
       end
       if (act_reserve) begin
