@@ -25,7 +25,11 @@ the channel edge in the south.
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 225 (two-sample bags 237) | bench `test=single` |
 | partition size | about 23,000 cells at 52% | 18,267 cells at synthesis, 53.2% | runs/ebu_partition_size.rst |
-| top size | about 18,000 cells, at most 54,000 synthesized | 88,333 cells at synthesis | `make ebu_top-synth` |
+| top size | about 18,000 cells, at most 54,000 synthesized | 88,333 cells at the first synthesis, about 67,000 after the miss queue was restructured (open) | `make ebu_top-synth` |
+| top placement | placed, slack within 5% of the period | not reached: repair after global placement did not converge on the oversized top | runs/runs.rst |
+| mutants caught, partition | 26 of 30 and 14 of 20 | 26 of 30, control bar met | `make ci` |
+| mutants caught, top | 26 of 30 and 14 of 20 | 25 of 30 and 13 of 20 (open) | `make ci` |
+| protocol models | no error, under five minutes each | pass, 6.5 M and 1.8 M states, 139 s and 89 s | `make model` |
 | lanes | 4 planned, 2 accepted | 4 | rtl/ebu_pkg.sv |
 | SLVT share | at most 28% | 0.1% (partition) | runs/runs.rst run 4 |
 | static IR drop, trunk layers, DRC, LVS | specification's limits | not run yet | |
@@ -62,4 +66,5 @@ make flow-all      # both levels through placement
 `make ci` is the test command. It runs `signoff run --only lock,design,bench,mutants`
 at both levels, the partition flow through placement with its entry checks,
 the floorplan check and the grade check, and `signoff run --early` at both
-levels. Open items are listed in `signoff/pending`.
+levels. Open items are listed in `signoff/pending`. No level has been routed
+or run through a whole `signoff run` yet, so nothing is signed off.
