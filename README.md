@@ -25,7 +25,7 @@ the channel edge in the south.
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 225 (two-sample bags 237) | bench `test=single` |
 | partition size | about 23,000 cells at 52% | 18,267 cells at synthesis, 53.2% | runs/ebu_partition_size.rst |
-| top size | about 18,000 cells, at most 54,000 synthesized | 88,333 cells at the first synthesis, about 67,000 after the miss queue was restructured (open) | `make ebu_top-synth` |
+| top size | about 18,000 cells, at most 54,000 synthesized | 88,333 cells at the first synthesis, 76,856 after the miss queue was restructured (open) | `make ebu_top-synth` |
 | top placement | placed, slack within 5% of the period | not reached: repair after global placement did not converge on the oversized top | runs/runs.rst |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 26 of 30, control bar met | `make ci` |
 | mutants caught, top | 26 of 30 and 14 of 20 | 25 of 30 and 13 of 20 (open) | `make ci` |
