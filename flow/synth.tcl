@@ -3,6 +3,8 @@ yosys -import
 set level $::env(LEVEL)
 set outdir $::env(OUT_DIR)
 set libdir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set synth_memory_words 0
+set synth_fsm_none {}
 source flow/settings/$level.synth.tcl
 
 # cell views at the slow corner
@@ -40,6 +42,18 @@ foreach module $::env(BLACKBOXES) {
     foreach {line name} [regexp -all -inline -line {^\s+parameter\s+\\?(\S+)} $listing] {
         setparam -unset $name t:$module
     }
+}
+
+# memories as word flops, ahead of the widening in synth
+if {$synth_memory_words} {
+    yosys proc
+    memory_collect
+    memory_map
+}
+
+# registers that must keep their RTL encoding
+foreach register $synth_fsm_none {
+    setattr -set fsm_encoding {"none"} $register
 }
 
 # coarse synthesis, hierarchy kept only where listed

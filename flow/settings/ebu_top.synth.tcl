@@ -12,3 +12,6 @@ set synth_tie_low {TIELOx1_ASAP7_75t_L L}
 # multiplexers. ABC maps without its buffering step, and placement buffers for the real wires.
 set synth_clock_gate_min 8
 set synth_abc_script flow/abc_map.script
+
+# memories as word flops, so that each keeps its RTL name (see the partition's settings)
+set synth_memory_words 1
