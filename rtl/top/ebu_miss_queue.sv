@@ -668,7 +668,7 @@ module ebu_miss_queue
   assign read_half = (issue_halves == 2'b11) ? 2'b00 : {1'b1, issue_halves[1]};
   assign issue_done = ~issue_live | read_go | (do_victim & ~query_found)
                     | (issue_victim & quiet & ~error_valid & ~retiring & query_fresh & ~query_found & ~query_bypass);
-  assign choice_one = select_of(issue_choice);
+  assign choice_one = issue_choice_valid ? select_of(issue_choice) : '0;
   assign choice_info = entry_of(choice_one, entry);
 
   always_ff @(posedge clk) begin
