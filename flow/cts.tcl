@@ -22,10 +22,29 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 
+# A top's single tree rooted at the middle of its sinks clocked the east strip 400 ps after the
+# column, so a top gets a trunk along the central channel and a tree for each region.
+set tree_args {}
+set trunk_roots {}
+if {$cts_trunk_pitch > 0} {
+    source flow/clock_trunk.tcl
+    set trunk_roots [trunk_build $cts_trunk_pitch $cts_trunk_buffer]
+    set tree_args [list -clk_nets [join [trunk_tree_nets $trunk_roots] " "] \
+        -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_cluster_diameter]
+}
+
 # tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -balance_levels -repair_clock_nets
+    -repair_clock_nets {*}$tree_args
+
+if {[llength $trunk_roots]} {
+    set ::clock_tree_built 1
+    read_constraints flow/sdc/$level.sdc
+    set views [lmap macro $::env(MACROS) { expr {[file exists build/$macro/${macro}_slow.lib] ? "build/$macro/${macro}_slow.lib" : [continue]} }]
+    trunk_trim $trunk_roots $cts_delay_buffer 2 $cts_delay_step
+    trunk_balance $trunk_roots [partition_insertion [lindex $views 0]] $cts_delay_buffer 2
+}
 
 # buffers of the ungated tree that drive the leaf buffers, found from the clock port
 set branches {}

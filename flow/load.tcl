@@ -89,4 +89,12 @@ proc free_scan_enable {} {
     # scan enables get that many cycles. Sign-off holds it constant in both modes.
     set_multicycle_path -setup 8 -from $port
     set_multicycle_path -hold 7 -from $port
+
+    # A scan input passes its flop's multiplexer only while scan_en is high, that is in shift, so it
+    # gets the same eight periods. Sign-off times these paths in shift alone, at 10 ns.
+    set scan_inputs [get_pins -hierarchical */SI]
+    if {[llength $scan_inputs]} {
+        set_multicycle_path -setup 8 -to $scan_inputs
+        set_multicycle_path -hold 7 -to $scan_inputs
+    }
 }

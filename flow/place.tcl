@@ -31,6 +31,14 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
 global_connect
 detailed_placement {*}$legalize_args
+
+# setup, where the level allows the time
+if {$place_repair_setup} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $place_repair_iterations -verbose
+    global_connect
+    detailed_placement {*}$legalize_args
+}
 optimize_mirroring
 check_placement -verbose
 check_supplies

@@ -86,3 +86,8 @@ workload = "test=workload,seed=2"
 [[goal]]
 figure = "bench_rows_per_kcycle"
 min = 240
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch joins the scan chain where it passes from clk to hclk flops, and is transparent only while clk is low"

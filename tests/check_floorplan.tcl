@@ -281,7 +281,7 @@ foreach inst $cells {
     }
 }
 result "scan flops" [expr {$plain == 0 && $flops > 0}] "$flops scan flops, $plain flops without a scan input"
-# repair may put buffers and inverter pairs between a QN and the next SI
+# repair may put buffers and inverter pairs between a QN and the next SI, and a lockup latch stands where the clock changes
 proc scan_successor {net} {
     set waiting [list $net]
     set visited {}
@@ -296,7 +296,7 @@ proc scan_successor {net} {
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 return [list flop $inst]
             }
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|HB|DLL)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend waiting [$output getNet]

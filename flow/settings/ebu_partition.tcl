@@ -18,6 +18,7 @@ set scan_chains 4
 set scan_strips columns
 set scan_exclude {}
 set scan_enable_fanout 40
+set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # placement
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQ* SDFL* ICG* DH* DL*}
@@ -32,6 +33,8 @@ set asynchronous_inputs {}
 set place_padding 1
 set macro_orientations {R0 MY}
 set place_flop_sizing 1
+set place_repair_setup 0
+set place_repair_iterations 0
 set place_fanout_trees 0
 set place_max_displacement {}
 set max_wire_length 60
@@ -42,6 +45,7 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 12
 set cts_cluster_diameter 20
+set cts_trunk_pitch 0
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_slew_target 36

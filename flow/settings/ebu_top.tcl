@@ -14,6 +14,7 @@ set scan_chains 4
 set scan_strips rows
 set scan_exclude {\.u_(request|acknowledge|ready|irq)\.}
 set scan_enable_fanout 40
+set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # placement
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQ* SDFL* ICG* DH* DL*}
@@ -25,6 +26,8 @@ set asynchronous_inputs {rst_n hrst_n}
 set place_padding 1
 set macro_orientations {R0 MY MX}
 set place_flop_sizing 0
+set place_repair_setup 1
+set place_repair_iterations 2000
 set place_fanout_trees 1
 # repair puts long-wire buffers on the Steiner route, which crosses partitions, so legalization may move them up to here
 set place_max_displacement {150 60}
@@ -41,6 +44,11 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_cluster_size 12
 set cts_cluster_diameter 20
+set cts_trunk_pitch 60
+set cts_trunk_buffer BUFx16f_ASAP7_75t_L
+set cts_delay_buffer BUFx4_ASAP7_75t_L
+# one delay buffer after another at the slow corner
+set cts_delay_step 30
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_slew_target 36

@@ -52,7 +52,7 @@ set handle [open $::env(SCAN_ENABLES) w]
 puts -nonewline $handle [join $enables \n]
 close $handle
 
-# Follow a net through buffers and inverters to the next scan input, a hardened block's scan_in or a
+# Follow a net through buffers, inverters and lockup latches to the next scan input, a hardened block's scan_in or a
 # scan_out port. Anything but exactly one such end is a broken chain.
 proc successors {net} {
     set found {}
@@ -72,7 +72,7 @@ proc successors {net} {
                 lappend found [list flop $inst $inverters]
             } elseif {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
                 lappend found [list block $inst $inverters $index]
-            } elseif {[regexp {^(BUF|HB|INV)} [$master getName] -> kind]} {
+            } elseif {[regexp {^(BUF|HB|INV|DLL)} [$master getName] -> kind]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend waiting [list [$output getNet] [expr {$inverters + ($kind eq "INV")}]]
