@@ -34,7 +34,17 @@ Clocks and modes
 each mode times either the functional paths or the chains. The flow itself
 releases that case analysis and gives ``scan_en`` an input delay of 40% of the
 period, so that its buffer tree is built and the shift paths get hold repair
-together with the functional ones.
+together with the functional ones. For setup, the flow gives the paths from
+``scan_en`` and the paths into every scan input (``SI``) eight functional
+periods, the length of the ``shift`` period. A scan input passes its flop's
+multiplexer only while ``scan_en`` is high, which sign-off's ``func`` mode
+excludes by case analysis, and sign-off's ``shift`` mode times these paths at
+10 ns.
+
+Where a top chain passes from ``clk`` flops to ``hclk`` flops, a lockup latch
+(``DLLx1``, transparent while its clock is low) clocked by the last ``clk``
+flop's clock stands between them. The flow gathers the 88 ``hclk`` flops at
+the end of one chain, so the top has exactly one such latch.
 
 Grade
 -----
@@ -232,6 +242,12 @@ Exceptions
        ``set_false_path -hold`` from ``rst_n`` and ``hrst_n``
      - top
      - asynchronous assertion into the clear pins of the reset synchronizers
+   * - ``set_multicycle_path -setup 8 -hold 7`` from ``scan_en`` and to every
+       ``SI`` pin (flow only)
+     - both
+     - these paths switch only in ``shift``, whose period is eight functional
+       periods; sign-off holds ``scan_en`` constant in each mode and times the
+       chains in ``shift``
 
 What was run
 ------------

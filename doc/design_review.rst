@@ -36,9 +36,8 @@ those of ``signoff run --only bench`` on the committed RTL.
        ``idx_tready`` low. SRAM enables held low in shift.
      - ``test=core_reset``, ``test=rehash`` pass. ``make reset-sim`` (four-state
        Icarus run of the top RTL, a sample in the first ready cycle after each
-       reset) passed before the pipelining of the top and fails on the
-       present RTL (listed in ``signoff/pending``). The run on the
-       synthesized netlist does not pass either, see the chapter Testbench.
+       reset) passes. The run on the synthesized netlist fails on the
+       pessimism of four-state simulation, see the chapter Testbench.
    * - DR-3
      - ``rst_n`` alone with 64 reads outstanding. A new miss reuses ARID 0 and
        takes the old burst's beats as its row. A reset between pooled beats

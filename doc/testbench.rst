@@ -598,18 +598,22 @@ bag is checked bit for bit, and a register read in the first cycle that the
 AHB side serves must answer ERROR during the core reset and the tag sweep and
 OKAY after. It passed on the RTL before the top's long paths were pipelined,
 and it failed as it should on copies of ``ebu_skid`` and ``ebu_ingress`` with
-a reset removed. On the present RTL it fails: ``read_valid`` and
-``act_reserve`` stay unknown after power-up and three bags never leave,
-while every two-state run passes. The register that keeps the unknown has
-not been found.
+a reset removed. It passes on the present RTL. It had failed on the
+pipelined RTL, where the miss queue's issue register loaded the set of an
+entry that had never been written whenever no entry wanted a read, and the tag
+pipe's compare of that set kept ``act_reserve`` and ``read_valid`` unknown.
+An empty issue choice now reads no entry.
 
 ``make reset-sim-netlist`` runs the same test on the synthesized netlists and
-fails after the last reset in mid-traffic. A register in ``ebu_dispatch``
-has the next state (QN or 0) and not QN while in reset, which is 0 in silicon
-but stays unknown in a four-state simulation, so the unknown reaches
-``mem_arvalid`` and ``pool_tvalid``. The failure is this pessimism of the
-simulation and not a fault of the netlist, and the run is kept out of
-``make checks`` until the netlist run can be judged.
+fails from power-up. Synthesis folded the clears of some counters into their
+enable logic, so that while the clear is active the next state is QN and not
+QN: 0 in silicon, but unknown in a four-state simulation once the flop starts
+unknown. In the run on the netlist of commit 5d01209 these were bits of the
+dispatcher's bag counters (``count[bag][0]`` of three bags) and the miss
+queue's per-entry beat counters, which the RTL clears on each read. With those
+flops preset inside the reset the run passed. The failure is this pessimism of
+the simulation and not a fault of the netlist, and the run is kept out of
+``make checks``. Which bits show the pattern depends on the synthesis.
 
 Results
 -------

@@ -187,3 +187,33 @@ paths.
      - 0
      - 3,938 (59.0%)
      - ``ebu_partition_route.rst``
+   * - 17
+     - top, run 14's netlist, lockup latch, scan inputs over eight periods, setup repair
+     - place
+     - -0.005
+     - -0.005
+     - -0.016
+     -
+     - not routed
+     - 10,912 (81.2%)
+     - ``ebu_top_cts.rst``
+   * - 18
+     - top, the tree builder's single tree on run 14 (not kept)
+     - clock tree, no repair
+     - -0.839
+     - -626.9
+     -
+     -
+     - not routed
+     -
+     - ``ebu_top_cts.rst``
+   * - 19
+     - top, trunk and regional trees, balanced roots, on run 17
+     - clock tree
+     - -0.026
+     - -0.026
+     - -0.036
+     -
+     - not routed
+     - 12,443 (83.0%)
+     - ``ebu_top_cts.rst``

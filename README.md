@@ -21,8 +21,8 @@ on M2 to M6.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.005 ns, routed and extracted; top -0.790 ns after placement, ideal clocks (open) | partition: sign-off, run 16; top: run 14 |
-| hold at FF | met | partition +0.004 ns, routed | sign-off, run 16 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.005 ns, routed and extracted; top -0.005 ns after placement with ideal clocks, -0.026 ns after the clock tree (not routed, open) | partition: sign-off, run 16; top: runs 17 and 19 |
+| hold at FF | met | partition +0.004 ns, routed; top -0.036 ns after the clock tree (open) | sign-off, run 16; run 19 |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
@@ -50,11 +50,14 @@ and the project's own checks are in place. The partition has been routed to
 GDS and run through a whole `signoff run`, in which timing, DRC, LVS, power,
 static drop, routing, placement and the grid pass. Its open items are the
 comparison of the netlist with the RTL and the trunk share, each listed with
-its figure in `signoff/pending`, as is the four-state reset simulation of
-the top. The gate-level simulation passed when run again after the last
-reset change. The top is placed but misses timing by 0.79 ns, and has
-no clock tree, routing or sign-off run yet. RTL freeze has not been
-declared.
+its figure in `signoff/pending`. The comparison has since passed on an
+unplaced database of the present synthesis, in which memories are mapped
+word by word and the adder's rounding register keeps its encoding, but not yet
+on a routed one. The four-state reset simulation of the top passes. The top
+is placed within 5% of the period (-0.005 ns) by the committed flow (run 17, on the
+netlist of commit b108fdd), and its clock tree stage with a trunk along the
+central channel ends at -0.026 ns setup and -0.036 ns hold (run 19). The top
+has no routing, GDS or sign-off run yet, and RTL freeze has not been declared.
 
 ## Layout of the repository
 
