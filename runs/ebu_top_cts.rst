@@ -24,6 +24,12 @@ endpoint is still ``mem_rready``. The scan shift simulation passed on this
 database for all 20 chains (four at the top and four in each partition, the
 lockup latch included).
 
+Run 20 synthesized the RTL of commit 264ebbd (memories mapped word by word,
+the miss queue's empty issue choice reading no entry) to 50,628 cells and
+placed it with the same flow against the partition views of run 16: setup WNS
++0.013 ns and TNS 0 with ideal clocks, hold -0.016 ns, 70,184 cells after
+repair. It ran the flow's stage scripts directly and not through make.
+
 An RTL change of the worst classes was tried beside this (registered fill
 buffer and tag SRAM requests, bag counters loaded from a registered one-hot
 take, miss-queue entry state one cycle late). Placed without the setup repair

@@ -217,3 +217,13 @@ paths.
      - not routed
      - 12,443 (83.0%)
      - ``ebu_top_cts.rst``
+   * - 20
+     - top, present RTL and flow, 50,628 cells
+     - place
+     - +0.013
+     - 0
+     - -0.016
+     -
+     - not routed
+     - 10,906 (81.2%)
+     - ``ebu_top_cts.rst``

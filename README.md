@@ -21,13 +21,13 @@ on M2 to M6.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.005 ns, routed and extracted; top -0.005 ns after placement with ideal clocks, -0.026 ns after the clock tree (not routed, open) | partition: sign-off, run 16; top: runs 17 and 19 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.005 ns, routed and extracted; top +0.013 ns after placement with ideal clocks, -0.026 ns after the clock tree on run 17's placement (not routed, open) | partition: sign-off, run 16; top: runs 19 and 20 |
 | hold at FF | met | partition +0.004 ns, routed; top -0.036 ns after the clock tree (open) | sign-off, run 16; run 19 |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
 | partition size | about 23,000 cells at 52% | 18,257 cells at synthesis, 53.7% placed, 59.0% routed | sign-off, run 16 |
-| top size | at most 54,000 cells synthesized | 51,071 (estimate 18,000) | `signoff run --only size` |
+| top size | at most 54,000 cells synthesized | 50,628 at flow synthesis (estimate 18,000) | run 20 |
 | partition outline | 52% utilization | 149.04 x 89.64 um | runs/ebu_partition_size.rst |
 | die | about 2:1, long side north | 432.12 x 194.40 um | runs/ebu_top_place.rst |
 | DRC, LVS, antennas, routing | clean | partition clean | sign-off, run 16 |
@@ -54,8 +54,7 @@ its figure in `signoff/pending`. The comparison has since passed on an
 unplaced database of the present synthesis, in which memories are mapped
 word by word and the adder's rounding register keeps its encoding, but not yet
 on a routed one. The four-state reset simulation of the top passes. The top
-is placed within 5% of the period (-0.005 ns) by the committed flow (run 17, on the
-netlist of commit b108fdd), and its clock tree stage with a trunk along the
+is placed with +0.013 ns of setup slack by the committed flow (run 20), and its clock tree stage with a trunk along the
 central channel ends at -0.026 ns setup and -0.036 ns hold (run 19). The top
 has no routing, GDS or sign-off run yet, and RTL freeze has not been declared.
 
