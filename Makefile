@@ -11,15 +11,15 @@ include mk/tests.mk
 .PHONY: help ci signoff-ci signoff-early signoff
 
 help:
-	@echo "make ci          checks of every landing (bench, mutants, flow to placement, early sign-off)"
+	@echo "make ci          checks of every landing (bench, coverage, mutants, flow to placement, early sign-off)"
 	@echo "make model       protocol models (rumur), outside CI"
 	@echo "make flow-all    both levels through placement"
 	@echo "make signoff     every level rebuilt and signed off"
 
-# bench, design and lock at both levels, each run in its own folder
+# bench, coverage, mutants, design and lock at both levels, each run in its own folder
 signoff-ci:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci_$$level || exit 1; \
 	done
 

@@ -3,8 +3,8 @@ CHECK_DIR := build/checks
 SCAN_STAGE ?= 3_1_gpl
 
 # the latest database of a level, and the latest routed one
-check_latest = $(firstword $(wildcard $(foreach stage,6_final 5_3_fillcell 5_2_route 5_1_grt 4_cts 3_place,build/$(1)/$(stage).odb)))
-check_routed = $(firstword $(wildcard $(foreach stage,6_final 5_3_fillcell 5_2_route,build/$(1)/$(stage).odb)))
+check_latest = $(firstword $(wildcard $(foreach stage,6_final 5_3_eco 5_2_route 5_1_grt 4_cts 3_place,build/$(1)/$(stage).odb)))
+check_routed = $(firstword $(wildcard $(foreach stage,6_final 5_3_eco 5_2_route,build/$(1)/$(stage).odb)))
 
 # A check writes its whole log and prints its result lines. A missing input is a failure of the check.
 define check_run

@@ -227,8 +227,8 @@ if {$level eq "ebu_top"} {
     foreach part $north { if {[[lindex $part 0] getOrient] ne "R0"} { set facing 0 } }
     result "partitions in two rows facing the channel" $facing "[llength $parts] partitions, south row MX, north row R0"
     set limit [expr {round([dict get $target channel] * $dbu)}]
-    set central [expr {[[lindex $north 0 0] getBBox] yMin] - [[[lindex $south 0 0] getBBox] yMax]}]
-    set vertical [expr {[[lindex $north 1 0] getBBox] xMin] - [[[lindex $north 0 0] getBBox] xMax]}]
+    set central [expr {[[[lindex $north 0 0] getBBox] yMin] - [[[lindex $south 0 0] getBBox] yMax]}]
+    set vertical [expr {[[[lindex $north 1 0] getBBox] xMin] - [[[lindex $north 0 0] getBBox] xMax]}]
     set east [expr {[$core xMax] - [[[lindex $north 1 0] getBBox] xMax]}]
     foreach name {central vertical east} {
         result "$name channel" [expr {[set $name] > 0 && [set $name] <= $limit}] "[um [set $name]] um (at most [dict get $target channel])"

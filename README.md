@@ -88,11 +88,11 @@ make signoff       # every level to GDS, sign-off and the own checks, hours
 make checks        # the own checks on the present databases
 make latency       # hit-latency monitor over every bench run
 make model         # protocol models, about five minutes, outside CI
-make LEVEL-STAGE   # one stage: synth floorplan pdn gpl place cts grt route final gds views
+make LEVEL-STAGE   # one stage: synth floorplan pdn gpl place cts grt route eco final gds views
 ```
 
 `make ci` is the test command. It runs `signoff run --only
-lock,design,bench,mutants` at both levels, the partition flow through
+lock,design,bench,coverage,mutants` at both levels, the partition flow through
 placement with its entry checks, the floorplan check and the grade check,
 and `signoff run --early` at both levels. Open items are listed in
 `signoff/pending`.
