@@ -157,8 +157,11 @@ at the south-west corner.
      - 15 + 40j, j = 0 to 4
      - 50
 
-Each site is taken as a pad 10 um across, fed on each M9 strap of its rail
-that the pad covers. The chip team must confirm the pitch and the pad width,
+On the die as built, 454.152 by 194.40 um, the same pitches give 55 ``VDD``
+sites (i = 0 to 10) and 60 ``VSS`` sites (i = 0 to 11). Each site is taken as
+a pad 10 um across, fed on each M9 strap of its rail that the pad covers:
+``make power-sources`` writes these 125 feed points into
+``signoff/ebu_top.power.toml`` from the top's grid, for sign-off's IR check. The chip team must confirm the pitch and the pad width,
 because the drop in the top grid depends on both. The block's limit of 3% per
 rail covers the drop from the bump sites to the cells. The drop in the
 package and the chip grid up to the sites is the chip's. The power estimate is

@@ -1,4 +1,4 @@
-set design $::env(BUILD_DIR)/5_2_route.odb
+set design $::env(BUILD_DIR)/5_3_eco.odb
 source flow/load.tcl
 source flow/checks.tcl
 source flow/report.tcl

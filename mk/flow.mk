@@ -2,7 +2,10 @@ ifndef FLOW_HOME
 $(error FLOW_HOME must name the OpenROAD flow installation that holds platforms/asap7)
 endif
 
-FLOW_THREADS := 4
+# Results repeat exactly only at a fixed thread count, so each level's count is pinned here: the
+# partition at 4, the top at 8, whose detailed route is most of its run.
+FLOW_THREADS_ebu_partition := 4
+FLOW_THREADS_ebu_top := 8
 PYTHON_EXE ?= python3
 FLOW_LEVELS := ebu_partition ebu_top
 FLOW_KIT := $(FLOW_HOME)/platforms/asap7
@@ -21,7 +24,7 @@ endef
 define flow_run
 	@mkdir -p build/$(1)/logs
 	@echo "flow: $(1) $(2)"
-	@LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(FLOW_THREADS) MACROS="$($(1)_MACROS)" \
+	@LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(FLOW_THREADS_$(1)) MACROS="$($(1)_MACROS)" \
 	    $(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -30 build/$(1)/logs/$(2).log; exit 1; }
 endef
 
@@ -97,10 +100,17 @@ build/$(1)/5_2_route.odb: build/$(1)/5_2_route.sig | build/$(1)/5_1_grt.odb
 	$$(call flow_run,$(1),5_2_route,openroad -no_init -exit flow/route.tcl)
 	@cat build/$(1)/5_2_route.metrics
 
-build/$(1)/6_final.sig: build/$(1)/5_2_route.sig FORCE
+build/$(1)/5_3_eco.sig: build/$(1)/5_2_route.sig FORCE
+	$$(call flow_sign,$$< flow/eco.tcl flow/settings/$(1).eco.tcl,true)
+
+build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.sig | build/$(1)/5_2_route.odb
+	$$(call flow_run,$(1),5_3_eco,openroad -no_init -exit flow/eco.tcl)
+	@grep "^eco: after" build/$(1)/logs/5_3_eco.log
+
+build/$(1)/6_final.sig: build/$(1)/5_3_eco.sig FORCE
 	$$(call flow_sign,$$< flow/final.tcl,true)
 
-build/$(1)/6_final.odb: build/$(1)/6_final.sig | build/$(1)/5_2_route.odb
+build/$(1)/6_final.odb: build/$(1)/6_final.sig | build/$(1)/5_3_eco.odb
 	$$(call flow_run,$(1),6_final,openroad -no_init -exit flow/final.tcl)
 	@cat build/$(1)/6_final.metrics
 
@@ -130,7 +140,7 @@ build/$(1)/final_picture.sig: build/$(1)/6_final.sig FORCE
 build/$(1)/6_final.png: build/$(1)/final_picture.sig | build/$(1)/6_final.odb
 	$$(call flow_run,$(1),final_picture,PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gpl $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture $(1)-final-picture check-grade-$(1) check-floorplan-$(1)
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gpl $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-views $(1)-picture $(1)-final-picture check-grade-$(1) check-floorplan-$(1)
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_1_floorplan.odb
 $(1)-pdn: build/$(1)/2_2_pdn.odb
@@ -139,6 +149,7 @@ $(1)-place: build/$(1)/3_place.odb
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-grt: build/$(1)/5_1_grt.odb
 $(1)-route: build/$(1)/5_2_route.odb
+$(1)-eco: build/$(1)/5_3_eco.odb
 $(1)-final: build/$(1)/6_final.odb
 $(1)-gds: build/$(1)/6_final.gds
 $(1)-views: build/$(1)/$(1).lef
@@ -165,3 +176,10 @@ check-grade: $(foreach level,$(FLOW_LEVELS),check-grade-$(level))
 flow-ci: check-floorplan-ebu_partition check-grade-ebu_partition
 
 flow-all: ebu_partition-place ebu_partition-views ebu_partition-picture ebu_top-place ebu_top-picture
+
+# The top's feed points for sign-off's static drop, from the bump sites of the integration notes over
+# the top's grid. signoff/ebu_top.power.toml is committed with this generator.
+.PHONY: power-sources
+power-sources: build/ebu_top/2_2_pdn.odb
+	$(call flow_run,ebu_top,power_sources,openroad -no_init -exit flow/power_sources.tcl)
+	@grep "^power_sources" build/ebu_top/logs/power_sources.log

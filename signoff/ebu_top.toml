@@ -1,4 +1,4 @@
-include = "signoff/ebu_top.limits.toml"
+include = ["signoff/ebu_top.limits.toml", "signoff/ebu_top.power.toml"]
 design = "designs/ebu_top.json"
 patience = 4
 

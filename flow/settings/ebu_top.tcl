@@ -1,5 +1,9 @@
 # floorplan
-set column_width 108.0
+# The column holds 50,628 cells at synthesis, against the plan's estimate of 18,000. At 108 um its
+# middle, where the miss queue and the tag pipeline meet the central channel, overflowed the global
+# route by 6,270 at placement (run 21), and by 98 at 130 um with the lower density and adjustments
+# below (run 22).
+set column_width 130.0
 set channel_width 12.0
 set east_strip_width 12.0
 set core_margin 1.08
@@ -21,7 +25,9 @@ set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQ* SDFL*
 # Timing-driven placement of the top had not finished its first repair inside the placer after
 # 20 minutes, so the top is placed for wire length and repaired once afterwards.
 set place_timing_driven 0
-set place_density 0.62
+# Below the column's own fill, so that the densest logic spreads; 0.45 on the 108 um column put
+# cells in the central channel instead (run 21).
+set place_density 0.5
 set asynchronous_inputs {rst_n hrst_n}
 set place_padding 1
 set macro_orientations {R0 MY MX}
@@ -59,7 +65,9 @@ set hold_delay_cell HB4xp67_ASAP7_75t_L
 # routing
 set routing_layers {M2 M7}
 set route_repair_margin 20
-set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+# The partition's adjustments left the column's middle short of tracks on every layer (run 21); these
+# leave detailed routing its margin on M2 and M3, where the cells' pins are.
+set layer_adjustments {M2 0.3 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set m7_strap_pitch 2.88
 set upper_strap_pitch 10.8
 
