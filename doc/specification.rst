@@ -629,8 +629,12 @@ with 18,267 cells). The top was cut to 50,163 cells by restructuring the miss
 queue and by gating the clocks of its register groups, and came to 51,083
 once its long paths were pipelined, within the sign-off
 ceiling of 54,000 cells but almost three times the estimate. The top column
-was widened to 108 um to hold it, and the die is 432.12 by 194.40 um, a ratio
-of 2.2 to 1. The chapter Control gives the cell counts by step.
+was widened to 108 um to hold it, and then to 130 um, since at 108 um its
+middle overflowed the global route where the miss queue and the tag pipeline
+meet the central channel (runs 21 and 22 of the run table). The die is 454.152
+by 194.40 um, a ratio of 2.3 to 1. The flow's synthesis of the frozen RTL
+gives 18,154 cells for the partition and 50,628 for the top. The chapter
+Control gives the cell counts by step.
 
 .. list-table::
    :header-rows: 1
@@ -640,19 +644,19 @@ of 2.2 to 1. The chapter Control gives the cell counts by step.
      - as synthesized
    * - partition cells
      - 23,000
-     - 18,267
+     - 18,154
    * - top cells, partitions not counted
      - 18,000
-     - 51,083
+     - 50,628
    * - partition outline
      - about 140 x 87 um
      - 149.04 x 89.64 um
    * - top column
      - about 60 x 190 um
-     - 108 x 194.4 um
+     - 130 x 194.4 um
    * - die
      - about 370 x 190 um
-     - 432.12 x 194.40 um
+     - 454.152 x 194.40 um
 
 Channels and buses
 ~~~~~~~~~~~~~~~~~~
@@ -854,8 +858,7 @@ clock trunk is all clock wire above the leaf buffers.
 Targets and checks
 ------------------
 
-Nothing has been measured yet. The README carries the measured figures as
-runs land.
+The README carries the measured figures, each with the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -901,3 +904,15 @@ runs land.
    * - reset
      - no control output unknown after reset
      - four-state Icarus simulation
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5d01209, the last change to ``rtl/``. As built
+from it by the flow's synthesis, the partition has 18,154 cells and the top,
+partitions not counted, 50,628. The partition is 149.04 by 89.64 um, with
+cells and macros at 53.7% of its core after placement and 59.0% after
+routing (run 23 of the run table); the die is 454.152 by 194.40 um with a
+130 um top column. A later change to ``rtl/`` needs a reason from a timing
+or sign-off report, a review finding or a failing test, named in its commit
+message and in the run table.

@@ -92,21 +92,56 @@ proc eco_slow_clock_drivers {} {
     return $drivers
 }
 
-# each such driver takes the next stronger buffer of the list, which has the same pins
+# Each such driver is split: a second buffer of its kind, on the same input net, takes the half of
+# its loads that lies furthest along the loads' longer spread, placed at their centre. A stronger
+# buffer alone left the partition's level-one driver at 0.109 ns, since the edge is set by the
+# trunk wire (run 25).
 proc eco_clock_drivers {drivers} {
-    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     dict for {inst slew} $drivers {
-        set master [[$inst getMaster] getName]
-        set index [lsearch -exact $::eco_clock_buffers $master]
-        if {$index < 0 || $index == [llength $::eco_clock_buffers] - 1} {
-            puts [format "eco: %s (%s) drives a clock net at %.1f ps and has no stronger buffer" [$inst getName] $master $slew]
+        set output [$inst findITerm Y]
+        set input [$inst findITerm A]
+        if {$output eq "NULL" || $input eq "NULL"} continue
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {[llength $loads] < 2} {
+            puts [format "eco: %s drives a clock net at %.1f ps with one load, left as it is" [$inst getName] $slew]
             continue
         }
-        set stronger [lindex $::eco_clock_buffers [expr {$index + 1}]]
-        $inst swapMaster [$db findMaster $stronger]
-        puts [format "eco: %s from %s to %s, its loads at %.1f ps" [$inst getName] $master $stronger $slew]
+        set xs [lsort -integer [lmap load $loads { lindex $load 1 }]]
+        set ys [lsort -integer [lmap load $loads { lindex $load 2 }]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+        set loads [lsort -integer -index $axis $loads]
+        set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+        set x 0
+        set y 0
+        foreach load $moved {
+            incr x [lindex $load 1]
+            incr y [lindex $load 2]
+        }
+        set count [incr ::eco_splits]
+        set split [odb::dbInst_create $block [$inst getMaster] clkbuf_eco_split_$count]
+        $split setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+        $split setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clknet_eco_split_$count]
+        $net setSigType CLOCK
+        [$split findITerm A] connect [$input getNet]
+        [$split findITerm Y] connect $net
+        foreach load $moved {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        puts [format "eco: %s split, %d of its %d loads to %s, its loads at %.1f ps" [$inst getName] \
+            [llength $moved] [llength $loads] [$split getName] $slew]
     }
 }
+set eco_splits 0
 
 set rounds 0
 while {$rounds < $eco_rounds} {
@@ -133,12 +168,8 @@ while {$rounds < $eco_rounds} {
     incr rounds
 }
 
-eco_timing
-puts [format "eco: after %d rounds, setup %.1f ps, hold %.1f ps, %d clock drivers over %.0f ps" $rounds \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
-    [dict size [eco_slow_clock_drivers]] $eco_clock_slew]
-file delete $build/5_3_eco_extracted.spef
-
+# Extraction drops the router's patches from the database, so the database is written before the
+# last timing (run 25 lost them: 7,814 M2 minimum-area markers at sign-off).
 set violations 0
 if {[file exists $build/reports/5_3_eco_drc.rpt] && $rounds} {
     set handle [open $build/reports/5_3_eco_drc.rpt]
@@ -152,4 +183,16 @@ if {$violations || $antennas} {
     write_db $build/5_3_eco_violations.odb
     error "eco: $violations violations, $antennas antenna violations"
 }
-write_db $build/5_3_eco.odb
+# without a round the routed database passes through unchanged, since the check of the first round
+# has already extracted, and so dropped the patches of, the one in memory
+if {$rounds} {
+    write_db $build/5_3_eco.odb
+} else {
+    file copy -force $design $build/5_3_eco.odb
+}
+
+eco_timing
+puts [format "eco: after %d rounds, setup %.1f ps, hold %.1f ps, %d clock drivers over %.0f ps" $rounds \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [dict size [eco_slow_clock_drivers]] $eco_clock_slew]
+file delete $build/5_3_eco_extracted.spef

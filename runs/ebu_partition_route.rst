@@ -227,3 +227,66 @@ and ``signoff run --only gatesim`` on the same databases then passed all 24
 runs on both netlists. ``rtl`` is unchanged. The trunk share
 reads 91.9% of 4,073.8 um on M5 and M6 (``make check-trunk-ebu_partition``),
 and SLVT 0.5% of the standard cells.
+
+Run 23: the present synthesis, rebuilt by make
+----------------------------------------------
+
+Synthesis now maps memories word by word and keeps the adder's rounding
+register in its encoding (commit 768f086), and the partition was rebuilt by
+make from synthesis (18,154 cells). Placement read +0.072 ns with ideal
+clocks, the clock tree +0.032 ns, global routing -0.050 ns with no overflow,
+detailed routing ended with no violation, and the final database read -0.027
+ns setup (TNS -0.093 ns) and +0.004 ns hold. ``signoff run
+signoff/ebu_partition.toml --record``:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.024 ns, chain_in_valid to u_drain.forward$_SDFFE_PN0P_/D;
+                      11 of 8612 endpoints miss, by 0.04351 ns in all
+   FAIL  electrical   slew/func/FF: 11 pins over; worst clkbuf_4_8_0_clk_regs/A 0.1109 ns
+                      (at most 0.09); 19 pins over at SS, in both modes
+   FAIL  rtl          nothing fails under the pending row ebu_partition:rtl: remove the row
+   PASS  lvs, drc, gatesim, equiv, routing, crossings, exceptions, constrained, clocks, sdc,
+         macros, corners, parasitics, grid, ir, power, coverage, bench, mutants, ...
+   figures: synth_cells=18154 setup_slack_ns=-0.024 hold_slack_ns=0.003561 power_mw=54.538
+
+The comparison of netlist and RTL passes (28 of 13,050 compare points rest on
+20,000 random cycles rather than a proof), so its pending row is gone. The
+worst setup path runs from the west-edge port ``chain_in_valid`` through 12
+wire and repair buffers to the drain's ``forward`` register. The slew misses
+are the inputs of the tree's level-four buffers: ``clkbuf_1_1_0_clk_regs``
+(BUFx16f) drives eight BUFx16f and a macro clock buffer over the trunk, and two
+clock-gate roots (BUFx12f) drive their subtrees the same way. The trunk share
+read 93.4% of 3,820.1 um (``make check-trunk-ebu_partition``), the rest
+mainly on the gated clocks' root nets (up to 9.5 um each on M2 to M4).
+
+Run 24: an ECO stage that routed only the changed nets (failed)
+---------------------------------------------------------------
+
+A new stage, ``flow/eco.tcl``, extracts the routed database, repairs setup
+and hold on those wires, gives each clock buffer whose loads see more than
+80 ps a stronger buffer, and routes again. Its first form removed the wires
+of the nets of new, resized or moved cells only (917 nets). The detailed
+router then drew every net again beside the wires already there: 870,694
+violations after the first pass, a broken net (``cmd_fill_inject[0]``) and a
+crash. The stage now removes every signal wire and routes the whole
+partition again on the updated guides.
+
+Run 25: the ECO with the whole partition routed again
+-----------------------------------------------------
+
+The stage started from run 23's routed database at -27.1 ps setup and +3.6 ps
+hold on its own extraction, with three clock buffers whose loads saw more than
+80 ps. It took ``clkbuf_1_1_0_clk_regs`` from BUFx16f to BUFx24 (its loads at
+110.9 ps) and two clock-gate roots from BUFx12f to BUFx16f, resized seven
+cells for setup, added hold buffers at 14 endpoints, and routed all 28,622
+nets again on the updated guides with no violation. It ended at +13.4 ps
+setup and +4.3 ps hold; the three drivers were still over 80 ps. ``signoff
+run`` on it gave setup +0.016 ns and hold +0.004 ns with slack passing, but
+failed routing, drc and lvs: 7,814 M2 and 542 M3 minimum-area markers, 3,169
+corner-spacing markers on M2 to M6, and three M2 pieces of the database
+missing from the GDS. The stage had written its database after its last
+extraction, which drops the router's patches; it now writes it before. The
+clock-buffer slews remained at up to 0.109 ns at FF against 0.09 ns: a
+stronger driver does not shorten the edge on that trunk wire, so the stage
+now splits such a driver in two, each half of the loads on its own buffer.

@@ -227,3 +227,53 @@ paths.
      - not routed
      - 10,906 (81.2%)
      - ``ebu_top_cts.rst``
+   * - 21
+     - top, run 20's placement routed globally with two extra iterations, and five placement changes
+     - global route (diagnostic)
+     - +0.013
+     - 0
+     - -0.016
+     - 6,270
+     - not routed
+     - 10,906 (81.2%)
+     - ``ebu_top_route.rst``
+   * - 22
+     - top, 130 um column, density 0.5, lower layer adjustments, 454.152 x 194.40 um
+     - global route (diagnostic)
+     - +0.011
+     - 0
+     - -0.017
+     - 98
+     - not routed
+     - 11,017 (77.3%)
+     - ``ebu_top_route.rst``
+   * - 23
+     - partition, present synthesis (18,154 cells), rebuilt by make
+     - final, GDS, full sign-off
+     - -0.024
+     - -0.044
+     - +0.004
+     - 0
+     - 0
+     - 4,014 (59.0%)
+     - ``ebu_partition_route.rst``
+   * - 24
+     - partition, ECO routing only the changed nets (failed)
+     - ECO, stopped
+     -
+     -
+     -
+     -
+     - 870,694
+     -
+     - ``ebu_partition_route.rst``
+   * - 25
+     - partition, ECO with a full detailed route, database written after extraction
+     - final, GDS, full sign-off
+     - +0.016
+     - 0
+     - +0.004
+     - 0
+     - 3,169 corner spacing, 8,356 minimum area
+     - 4,016 (59.0%)
+     - ``ebu_partition_route.rst``

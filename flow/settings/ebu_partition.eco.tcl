@@ -4,6 +4,5 @@ set eco_rounds 1
 # a round starts only while setup or hold slack on extracted wires is below these, in ps
 set eco_setup_target 5
 set eco_hold_target 5
-# clock buffers whose loads see an edge slower than this, in ps at any corner, take a stronger buffer
+# clock buffers whose loads see an edge slower than this, in ps at any corner, are split in two
 set eco_clock_slew 80
-set eco_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
