@@ -290,3 +290,36 @@ extraction, which drops the router's patches; it now writes it before. The
 clock-buffer slews remained at up to 0.109 ns at FF against 0.09 ns: a
 stronger driver does not shorten the edge on that trunk wire, so the stage
 now splits such a driver in two, each half of the loads on its own buffer.
+
+Run 27: the ECO with split clock buffers
+----------------------------------------
+
+The stage split the three slow clock drivers (``clkbuf_1_1_0_clk_regs``, 7 of
+its 14 loads to ``clkbuf_eco_split_1``; the two clock-gate roots, 8 of 16
+each), repaired setup and hold, routed all 28,652 nets again (no violation
+after the router's last pass) and wrote its database before the last
+extraction. It ended at +24.8 ps setup and -0.2 ps hold on its own
+extraction, with one clock driver still over 80 ps. The final stage read
++0.025 ns setup, 27,933 cells, 4,025 um2 at 59.0%. ``signoff run
+signoff/ebu_partition.toml --record``:
+
+.. code-block:: text
+
+   FAIL  slack        hold/func/FF: -0.000219 ns, g_lane[2].u_lane.u_add.second_exponent[0]$_DFF_P_/QN
+                      to g_lane[2].u_lane.u_add.first_both_zero$_DFF_P_/SI; 1 of 8612 endpoints
+                      (the same in shift)
+   FAIL  electrical   slew/func/SS: 7 pins over; worst clkbuf_eco_split_3/A 0.1086 ns (at most 0.09),
+                      clkbuf_0_u_drain.g_entry[0].g_word[2].u_gate.gated_clk/A 0.1085 ns (same in shift)
+   PASS  routing, drc, lvs, rtl, gatesim, equiv, crossings, clocks, sdc, constrained,
+         exceptions, macros, corners, parasitics, grid, ir, power, bench, coverage, mutants, ...
+   figures: setup_slack_ns=0.028904 hold_slack_ns=-0.000219 power_mw=54.542 cell_area_um2=3941
+
+SIGNOFF FAIL with 25 checks passed; both failures are listed in
+``signoff/pending`` (a run of ``--only slack,electrical`` reads them as open).
+Routing, DRC and LVS are clean again now that the patches stay in the
+database. The level-one trunk's slew is mended; the remaining slow pins are
+on the two clock gates' output nets, where the ICGx1 gate now drives both
+halves of its split root buffer, so the next step is to split below the root
+buffer or give the gate a stronger cell. The trunk share reads 93.2% of
+3,845.4 um (``make check-trunk-ebu_partition``), SLVT 0.9%
+(``make check-vt-ebu_partition``).

@@ -105,3 +105,18 @@ open:
 A global route with two extra iterations of this database (diagnostic)
 overflowed by 245, 170 of them on M6 and M7, where the clock trunk's wires
 keep double spacing, at the column's east edge beside the central channel.
+
+The flow's global route stage then ran for 88 minutes on one thread, most of
+it in the router's extra iterations and the rounds that drop the clock nets'
+double spacing, and stopped at its first route with an overflow of 390 (M6
+124, M7 114, M2 to M5 152), as the stage requires. Every overflowing gcell
+of the router's congestion report lies within x 126 to 132 um and y 90 to
+104 um, most of them at y 90 to 94 um: the two corners where the column meets
+the west partitions at the mouth of the central channel. The trunk's wires
+enter the channel there on M6 and M7, and the command buses of all four
+partitions and the wires to the west partitions' edge pins turn the same
+corners. The top was not detail routed, has no
+GDS and no sign-off run; the scan shift simulation passed for all 20 chains
+on its placement (``tests/scan/run.sh`` on ``3_1_gpl.odb``), and the
+floorplan check passed on it, channels 11.88, 11.66 and 11.99 um and the
+M7 reservation complete.

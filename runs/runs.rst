@@ -277,3 +277,23 @@ paths.
      - 3,169 corner spacing, 8,356 minimum area
      - 4,016 (59.0%)
      - ``ebu_partition_route.rst``
+   * - 26
+     - top through make, 130 um column, present RTL and flow, eight threads; timing after the clock tree
+     - global route, stopped on overflow
+     - -0.120
+     - -15.1
+     - +0.006
+     - 390
+     - not routed
+     - 12,687 (79.3%)
+     - ``ebu_top_route.rst``
+   * - 27
+     - partition, ECO with split clock buffers and patches kept
+     - final, GDS, full sign-off
+     - +0.029
+     - 0
+     - -0.0002
+     - 0
+     - 0
+     - 4,025 (59.0%)
+     - ``ebu_partition_route.rst``

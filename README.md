@@ -12,7 +12,7 @@ grade. The design is not signed off yet.
 
 ![partition after routing](runs/ebu_partition_route.png)
 
-The picture is `ebu_partition` after detailed routing (run 16 of
+The picture is `ebu_partition` after detailed routing (run 27 of
 runs/runs.rst): eight data SRAMs along the north edge, the two accumulator
 register files toward the channel edge in the south, signal and clock wires
 on M2 to M6.
@@ -21,23 +21,23 @@ on M2 to M6.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.005 ns, routed and extracted; top +0.013 ns after placement with ideal clocks, -0.026 ns after the clock tree on run 17's placement (not routed, open) | partition: sign-off, run 16; top: runs 19 and 20 |
-| hold at FF | met | partition +0.004 ns, routed; top -0.036 ns after the clock tree (open) | sign-off, run 16; run 19 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.029 ns, routed and extracted; top +0.011 ns after placement with ideal clocks, -0.120 ns after the clock tree at clock-gate enables (not routed, open) | partition: sign-off, run 27; top: runs 22 and 26 |
+| hold at FF | met | partition -0.0002 ns at one scan input (open); top +0.006 ns after the clock tree with 12,047 hold buffers | sign-off, run 27; run 26 |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
-| partition size | about 23,000 cells at 52% | 18,257 cells at synthesis, 53.7% placed, 59.0% routed | sign-off, run 16 |
-| top size | at most 54,000 cells synthesized | 50,628 at flow synthesis (estimate 18,000) | run 20 |
+| partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 53.7% placed, 59.0% routed | sign-off, runs 23 and 27 |
+| top size | at most 54,000 cells synthesized | 50,628 at flow synthesis (estimate 18,000) | run 26 |
 | partition outline | 52% utilization | 149.04 x 89.64 um | runs/ebu_partition_size.rst |
-| die | about 2:1, long side north | 432.12 x 194.40 um | runs/ebu_top_place.rst |
-| DRC, LVS, antennas, routing | clean | partition clean | sign-off, run 16 |
-| static IR drop | 0.75% partition, 2.25% top | partition within 0.75% | sign-off, runs 5 and 16 |
-| clock slew | 40 ps | partition met | sign-off, run 16 |
-| data slew | 90 ps | partition met | sign-off, run 16 |
-| trunk layers | at least 95% on M5 and M6 | partition 91.9% (open) | `make check-trunk-ebu_partition`, run 16 |
-| SLVT share | at most 28% | partition 0.5% | `make check-vt-ebu_partition`, run 16 |
+| die | about 2:1, long side north | 454.152 x 194.40 um, 130 um top column | runs/ebu_top_route.rst |
+| DRC, LVS, antennas, routing | clean | partition clean; top not routed (global route overflow 390, open) | sign-off, run 27; run 26 |
+| static IR drop | 0.75% partition, 2.25% top | partition 0.72%; top not run | sign-off, run 27 |
+| clock slew | 40 ps | partition: 7 clock-gate root pins at up to 108.6 ps against sign-off's 90 ps (open) | sign-off, run 27 |
+| data slew | 90 ps | partition met | sign-off, run 27 |
+| trunk layers | at least 95% on M5 and M6 | partition 93.2% (open) | `make check-trunk-ebu_partition`, run 27 |
+| SLVT share | at most 28% | partition 0.9% | `make check-vt-ebu_partition`, run 27 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 98.7% and 98.0% | `signoff run --only coverage` |
-| mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off, run 16 |
+| mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off, run 27 |
 | mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | `make ci` |
 | protocol models | no error, under five minutes each | pass, 139 s and 89 s | `make model` |
 | lanes | 4 planned, 2 accepted | 4 (two lanes miss latency and throughput, see the review table) | rtl/ebu_pkg.sv |
@@ -46,17 +46,24 @@ on M2 to M6.
 
 The RTL of both levels, the specification, the protocol models, the
 self-checking bench with its reference model, the flow from synthesis to GDS
-and the project's own checks are in place. The partition has been routed to
-GDS and run through a whole `signoff run`, in which timing, DRC, LVS, power,
-static drop, routing, placement and the grid pass. Its open items are the
-comparison of the netlist with the RTL and the trunk share, each listed with
-its figure in `signoff/pending`. The comparison has since passed on an
-unplaced database of the present synthesis, in which memories are mapped
-word by word and the adder's rounding register keeps its encoding, but not yet
-on a routed one. The four-state reset simulation of the top passes. The top
-is placed with +0.013 ns of setup slack by the committed flow (run 20), and its clock tree stage with a trunk along the
-central channel ends at -0.026 ns setup and -0.036 ns hold (run 19). The top
-has no routing, GDS or sign-off run yet, and RTL freeze has not been declared.
+with an ECO stage on the routed database, and the project's own checks are in
+place. RTL freeze is declared in the specification (chapter Specification,
+section RTL freeze): the RTL of commit 5d01209, 18,154 partition cells and
+50,628 top cells at synthesis, a die of 454.152 by 194.40 um.
+
+The partition is routed to GDS and signed off by a whole `signoff run` in
+which 25 checks pass, among them the netlist's comparison with the RTL,
+routing, DRC and LVS (run 27). It fails on one scan input's hold by 0.2 ps
+and on seven clock-gate root pins over the 90 ps slew limit; both are listed
+with their figures in `signoff/pending`, as is the trunk share (93.2%
+against 95%).
+
+The top is placed at +0.011 ns with ideal clocks on a 130 um column and has a
+clock tree (setup -0.120 ns at clock-gate enables, hold met with 12,047 hold
+buffers), but its global route stops with an overflow of 390 at the corners
+where the column meets the west partitions at the central channel (run 26).
+It has no detailed route, GDS, views of its own or sign-off run yet, and flat
+timing has not been run on final databases.
 
 ## Layout of the repository
 
