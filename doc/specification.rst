@@ -575,7 +575,8 @@ rows of two, east of a top column. The south row is mirrored about the x axis
    * - top column
      - about 60 x 190 um
      - fill buffer at the north edge under ``mem_``, ingress queue at the
-       west edge beside ``idx_``, tags and miss queue at the channel mouth,
+       west edge beside ``idx_``, tags and miss queue beside the channel
+       mouth (three below it and two above, so that the mouth stays open),
        ``hclk`` logic
    * - channels
      - 12 um at most (central, between the partition columns, east strip)

@@ -214,6 +214,9 @@ proc trunk_balance {roots insertion buffer rounds} {
 # The tree builder leaves ungated leaves 100 to 150 ps ahead of the gated ones below the same root,
 # and a scan chain or a path between them then needs hold buffers for the whole difference. Each
 # leaf buffer whose registers arrive early gets delay buffers ahead of it, up to the latest tenth.
+# A buffer that drives registers and further buffers gets its delay between it and its registers
+# only: delayed ahead of it, it also delayed the leaves below it, and their registers then came
+# 65 ps after the latest tenth (run 26), with hold buffers on every path into them.
 proc trunk_trim {roots buffer rounds step} {
     set block [ord::get_db_block]
     set added 0
@@ -228,6 +231,8 @@ proc trunk_trim {roots buffer rounds step} {
             while {[llength $waiting]} {
                 set waiting [lassign $waiting net]
                 set sinks {}
+                set registers {}
+                set branches 0
                 foreach iterm [$net getITerms] {
                     if {![$iterm isInputSignal]} continue
                     set inst [$iterm getInst]
@@ -237,15 +242,18 @@ proc trunk_trim {roots buffer rounds step} {
                         if {[$output getNet] ne "NULL"} {
                             lappend waiting [$output getNet]
                         }
+                        incr branches
                     } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
                         set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
                         lappend sinks $arrival
                         lappend arrivals $arrival
+                        lappend registers $iterm
                     }
                 }
                 set driver [$net getFirstOutput]
                 if {[llength $sinks] && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-                    lappend leaves [list [$driver getInst] [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]]
+                    lappend leaves [list [$driver getInst] [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}] \
+                        [if {$branches} {set registers} else {list}]]
                 }
             }
             set arrivals [lsort -real $arrivals]
@@ -253,18 +261,35 @@ proc trunk_trim {roots buffer rounds step} {
             puts [format "cts: trim round %d, %s registers from %.1f to %.1f ps, target %.1f ps" \
                 $round $name [lindex $arrivals 0] [lindex $arrivals end] $target]
             foreach leaf $leaves {
-                lassign $leaf inst arrival
+                lassign $leaf inst arrival registers
                 set delays [expr {int(($target - $arrival) / $step)}]
                 if {$delays < 1} continue
-                set iterm [$inst findITerm A]
-                set net [$iterm getNet]
-                lassign [iterm_center $iterm] x y
-                $iterm disconnect
-                for {set index 0} {$index < $delays} {incr index} {
-                    set net [new_buffer $buffer clock_trim_$added $x $y $net]
-                    incr added
+                if {[llength $registers]} {
+                    # registers beside further buffers: a chain of their own from the buffer's output
+                    set net [[$inst findITerm Y] getNet]
+                    set xs [lmap iterm $registers { lindex [iterm_center $iterm] 0 }]
+                    set ys [lmap iterm $registers { lindex [iterm_center $iterm] 1 }]
+                    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+                    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+                    for {set index 0} {$index < $delays} {incr index} {
+                        set net [new_buffer $buffer clock_trim_$added $x $y $net]
+                        incr added
+                    }
+                    foreach iterm $registers {
+                        $iterm disconnect
+                        $iterm connect $net
+                    }
+                } else {
+                    set iterm [$inst findITerm A]
+                    set net [$iterm getNet]
+                    lassign [iterm_center $iterm] x y
+                    $iterm disconnect
+                    for {set index 0} {$index < $delays} {incr index} {
+                        set net [new_buffer $buffer clock_trim_$added $x $y $net]
+                        incr added
+                    }
+                    $iterm connect $net
                 }
-                $iterm connect $net
                 incr count
             }
             incr total [llength $leaves]
@@ -288,4 +313,53 @@ proc partition_insertion {view} {
         lappend values $value
     }
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# A clock gate is clocked ahead of its registers by its own delay and its branch's, and its enable
+# comes from registers clocked with the rest (-120 ps at 47 gates after the tree in run 26). Each
+# gate whose enable misses gets delay buffers ahead of its clock pin, as many as cover the miss and
+# as the paths that its registers launch can give: the gate and its registers move later together.
+proc trunk_skew_gates {buffer step margin limit} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set added 0
+    set gates 0
+    set missing 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        set slack [get_property [get_pins $name/ENA] slack_max]
+        if {$slack eq "" || $slack >= 0} continue
+        incr missing
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} continue
+        set spare inf
+        foreach sink [trunk_sinks $gated] {
+            set cell [lindex [split $sink /] 0]
+            foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+                set value [get_property $pin slack_max]
+                if {$value ne "" && $value < $spare} {
+                    set spare $value
+                }
+            }
+        }
+        set count [expr {min(int(ceil(-$slack / $step)), $limit)}]
+        if {$spare ne "inf"} {
+            set count [expr {min($count, int(floor(($spare - $margin) / $step)))}]
+        }
+        puts [format "cts: gate %s enable %.1f ps, its registers launch with %s ps, %d delay buffers" \
+            $name $slack [expr {$spare eq "inf" ? "no path" : [format %.1f $spare]}] [expr {max($count, 0)}]]
+        if {$count < 1} continue
+        set iterm [$inst findITerm CLK]
+        set net [$iterm getNet]
+        lassign [iterm_center $iterm] x y
+        $iterm disconnect
+        for {set index 0} {$index < $count} {incr index} {
+            set net [new_buffer $buffer clock_gate_delay_$added $x $y $net]
+            incr added
+        }
+        $iterm connect $net
+        incr gates
+    }
+    puts "cts: $missing clock gates miss their enable, $gates delayed by $added buffers"
 }

@@ -137,6 +137,13 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
 
+# clock gates whose enables miss, on a top's trunk
+if {[llength $trunk_roots]} {
+    trunk_skew_gates $cts_delay_buffer $::trunk_step $setup_margin 4
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # setup at the slow corner, then hold at the fast corner with margin for flat timing at the top
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20 -verbose

@@ -74,15 +74,24 @@ place_macro -macro_name $low -location [list $ingress_left $ingress_bottom] -ori
 place_macro -macro_name $high -location [list $ingress_right $ingress_bottom] -orientation R0
 keep_out [expr {$ingress_left + $width}] $ingress_bottom $ingress_right [expr {$ingress_bottom + $height}]
 
-# tags and miss payload at the channel mouth, stacked about the central channel, pins facing the column
+# tags and miss payload beside the central channel's mouth, pins facing the column: half below the
+# channel and half above it, so that the mouth stays open on every layer. Stacked across the mouth,
+# the two middle macros left it 4.3 um of M2 and M4 between them, and the global route overflowed
+# by 390 there, on M6 and M7 above them (run 26).
 lassign [size_of fakeram7_64x28] width height
 set small [masters_of fakeram7_64x28]
 set pitch [expr {$height + 2 * $macro_grid_y}]
 set channel_middle [expr {$north_row - $central_channel / 2}]
-set stack_bottom [snap [expr {$channel_middle - [llength $small] * $pitch / 2}] $macro_grid_y]
+set channel_bottom [expr {$north_row - $central_channel}]
+set mouth_gap [expr {2 * $macro_grid_y}]
+set below [expr {([llength $small] + 1) / 2}]
 set stack_left [snap [expr {$west_column - $width - 2 * $macro_halo}] $site_width]
 foreach name $small index [lsearch -all [lrepeat [llength $small] x] x] {
-    set bottom [expr {$stack_bottom + $index * $pitch}]
+    if {$index < $below} {
+        set bottom [expr {[snap [expr {$channel_bottom - $mouth_gap - $height}] $macro_grid_y] - ($below - 1 - $index) * $pitch}]
+    } else {
+        set bottom [expr {$macro_grid_y * ceil(($north_row + $mouth_gap) / $macro_grid_y - 1e-6) + ($index - $below) * $pitch}]
+    }
     place_macro -macro_name $name -location [list $stack_left $bottom] -orientation R0
     keep_out [expr {$stack_left - 2 * $macro_halo}] $bottom $stack_left [expr {$bottom + $height}]
 }
