@@ -71,6 +71,100 @@ proc delay_scan_inputs {} {
     puts "grt: $count scan inputs given a delay cell"
 }
 
+# Placement's repair buffers long wires along their Steiner routes, and legalization can leave two
+# of them facing each other across a hardened block, at one height: the router then has to find a
+# detour of 140 um outside the net's box, and the top's first route had not ended after an hour on
+# one such net (run 28). The driver of each such net moves to the middle of the nearest channel
+# beside the block, so that the net's box takes in the channel. Kit macros are left alone.
+proc unblock_crossings {} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && ![file exists $::platform/lef/[$master getName].lef]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {![llength $boxes]} {
+        return
+    }
+    set core [$block getCoreArea]
+    set least [expr {5 * $dbu}]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+        set inst [$driver getInst]
+        lassign [iterm_point $driver] dx dy
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [iterm_point $iterm] lx ly
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {min($dx, $lx) < $x0 && max($dx, $lx) > $x1 && min($dy, $ly) > $y0 && max($dy, $ly) < $y1} {
+                    # across in x: the nearest channel above or below the block
+                    set spot [channel_middle $boxes $y0 $y1 [$core yMin] [$core yMax] $dy $least 1 $x0 $x1]
+                    if {[llength $spot]} {
+                        $inst setLocation [expr {int($dx)}] [expr {int($spot)}]
+                        incr moved
+                    }
+                    break
+                } elseif {min($dy, $ly) < $y0 && max($dy, $ly) > $y1 && min($dx, $lx) > $x0 && max($dx, $lx) < $x1} {
+                    set spot [channel_middle $boxes $x0 $x1 [$core xMin] [$core xMax] $dx $least 0 $y0 $y1]
+                    if {[llength $spot]} {
+                        $inst setLocation [expr {int($spot)}] [expr {int($dy)}]
+                        incr moved
+                    }
+                    break
+                }
+            }
+        }
+    }
+    puts "grt: $moved drivers moved off a route across a hardened block"
+    if {$moved} {
+        detailed_placement
+    }
+}
+
+proc iterm_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the middle of the free span beside a block (in y when across is 1, else in x), at least least wide,
+# the nearer of the two to at; blocks that share the block's span across (c_low to c_high) bound it
+proc channel_middle {boxes low high core_low core_high at least across c_low c_high} {
+    set best {}
+    foreach side {below above} {
+        set edge [expr {$side eq "below" ? $core_low : $core_high}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$across} {
+                lassign [list $y0 $y1 $x0 $x1] b0 b1 c0 c1
+            } else {
+                lassign [list $x0 $x1 $y0 $y1] b0 b1 c0 c1
+            }
+            if {$c0 >= $c_high || $c1 <= $c_low} continue
+            if {$side eq "below" && $b1 <= $low && $b1 > $edge} {
+                set edge $b1
+            } elseif {$side eq "above" && $b0 >= $high && $b0 < $edge} {
+                set edge $b0
+            }
+        }
+        lassign [expr {$side eq "below" ? [list $edge $low] : [list $high $edge]}] from to
+        if {$to - $from < $least} continue
+        set middle [expr {($from + $to) / 2}]
+        if {![llength $best] || abs($middle - $at) < abs($best - $at)} {
+            set best $middle
+        }
+    }
+    return $best
+}
+unblock_crossings
+
 # global route, kept on failure so that its congestion can be read
 routed -allow_congestion -verbose
 if {$overflow} {
