@@ -165,6 +165,22 @@ proc channel_middle {boxes low high core_low core_high at least across c_low c_h
 }
 unblock_crossings
 
+# a level's own global route settings
+set grt_drop_clock_ndr 0
+if {[file exists flow/settings/$level.grt.tcl]} {
+    source flow/settings/$level.grt.tcl
+}
+if {$grt_drop_clock_ndr} {
+    set dropped 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr dropped
+        }
+    }
+    puts "grt: $dropped clock nets routed at default width and spacing"
+}
+
 # global route, kept on failure so that its congestion can be read
 routed -allow_congestion -verbose
 if {$overflow} {

@@ -87,7 +87,7 @@ build/$(1)/4_cts.odb: build/$(1)/4_cts.sig | build/$(1)/3_place.odb
 	@cat build/$(1)/4_cts.metrics
 
 build/$(1)/5_1_grt.sig: build/$(1)/4_cts.sig FORCE
-	$$(call flow_sign,$$< flow/grt.tcl,true)
+	$$(call flow_sign,$$< flow/grt.tcl $$(wildcard flow/settings/$(1).grt.tcl),true)
 
 build/$(1)/5_1_grt.odb: build/$(1)/5_1_grt.sig | build/$(1)/4_cts.odb
 	$$(call flow_run,$(1),5_1_grt,openroad -no_init -exit flow/grt.tcl)
