@@ -120,3 +120,97 @@ GDS and no sign-off run; the scan shift simulation passed for all 20 chains
 on its placement (``tests/scan/run.sh`` on ``3_1_gpl.odb``), and the
 floorplan check passed on it, channels 11.88, 11.66 and 11.99 um and the
 M7 reservation complete.
+
+Run 28: the channel's mouth opened, the trim mended, late clock gates delayed
+-----------------------------------------------------------------------------
+
+Three causes were read from run 26's databases before this run:
+
+- Overflow: the five 64 x 28 SRAMs (miss payload and the four tag ways, 14.6
+  x 6.0 um each) stood in one stack centred on the central channel, with their
+  east edges 2 um from the west partitions. Two of them (``g_way[1]`` at y
+  91.92 to 97.92 um and ``g_way[2]`` at y 102.24 to 108.24 um) lay across the
+  channel's mouth (y 91.80 to 103.68 um) and left it 4.3 um of M2 and M4, so
+  that every wire from the column into the channel climbed to M6 or M7 over
+  them; the tag read data and the command buses made most of the overflowing
+  gcells' nets. The floorplan now puts three of them below the channel and
+  two above it, each 4.32 um clear of the channel's edges, so that the mouth
+  is open over 22 um.
+- Setup: the register that launched the worst enable path
+  (``u_miss_queue.stage[0][0]``) was clocked at 599 ps where the column's
+  registers were at 467 to 535 ps (first to 99th percentile, slow corner). The
+  trim had delayed a buffer that drove both registers and a leaf buffer, and
+  then the leaf buffer below it too: six trim buffers in one path. A buffer
+  with both kinds of load now gets its delay between it and its registers
+  only.
+- Setup: the clock gates are sinks of the regional trees and see about 370
+  ps, the registers that they gate about 130 ps later. A gate whose enable
+  misses now gets delay buffers ahead of its clock pin, as many as cover the
+  miss and as the paths that its registers launch can give (less 10 ps). Tried
+  on run 26's clock tree database alone, this took setup from -0.120 to -0.100
+  ns and TNS from -15.2 to -11.4 ns before any repair.
+
+``make ebu_top-cts`` rebuilt the top from its floorplan at eight threads
+against run 27's partition views. Placement: setup +0.013 ns with ideal
+clocks, hold -0.017 ns, 71,435 cells, 77.4%. The clock tree stage trimmed 342
+and then 90 of 1,456 leaves (680 trim buffers), balanced the roots and the
+partitions' clock pins to 535 ps with 60 delay buffers, and found 114 clock
+gates whose enables missed; 100 of them got 285 delay buffers. Its setup
+repair ended at +0.010 ns, and after hold repair the stage read setup +0.009
+ns and hold -0.054 ns (``u_miss_queue.g_word[26].my_next[5]`` SI; the hold
+repair stopped with RSZ-0064), 86,606 cells at 79.3%, of them 11,715 hold
+buffers: the trim's mending did not bring the hold buffers down.
+
+A two-iteration global route of the placement (diagnostic) left no overflow
+at the mouth; 261 of its 274 overflowing tracks were one net,
+``net21354``, from a repair buffer at the column's east edge (x 129.65, y
+23.2 um) to one in the vertical channel (x 281.5, y 23.8 um): placement's
+repair had buffered the wire along its Steiner route, straight across the
+south-west partition, and the router had to find a detour of 140 um outside
+the net's box. The flow's global route stage on the clock tree database had
+not finished its first route after 55 minutes and was stopped. The stage now
+moves the driver of such a net to the middle of the nearest channel beside
+the block first (one driver here, to y 97.74 um); a two-iteration route of
+the same database then overflowed by 282 (541 without the move), none across
+a partition, 272 of them on M6 and M7.
+
+The global route stage was then changed once more: the tree builder gives
+each of its root nets a rule of double width and spacing (814 nets here), and
+with those rules the router spent its rounds of extra iterations dropping one
+net's rule a round. A diagnostic route of the clock tree database with 30
+extra iterations had not ended after 15 minutes, its second round under way;
+the same route without the rules ended with no overflow after 12 extra
+iterations. The top now routes its clock nets at default width and spacing
+(``flow/settings/ebu_top.grt.tcl``); the trunk's own nets never had a rule.
+
+``make ebu_top-gds`` then ran the global route stage in 88 minutes at eight
+threads, most of it in repair: each of its three routes ended with no overflow, and no antenna
+violation was found. Its setup repair on the first route ended at +0.010 ns
+and its hold repair at +0.008 ns (57 hold buffers), but the stage's last
+report reads setup WNS -0.477 ns, TNS -5.80 ns (300 lines marked violated in
+the report's path lists), hold +0.006 ns, 92,625 cells at 80.0%. Setup was
+lost after the second full route, on wires that the route made longer than
+the repair had estimated:
+
+.. code-block:: text
+
+   -0.477 ns  u_part2/scan_out[2] to the port scan_out[14] (func mode budget
+              of 0.5 ns): wire14276 (BUFx4f, central channel at x 193, y 92.9)
+              drives 69.9 fF to wire14274 (x 129.9, y 78.0), 492 ps
+   -0.133 ns  into u_miss_queue.g_entry[38].my_bypass: a chain of 22 cells,
+              ten of them wire and fanout buffers
+
+``wire14274`` stands in the 2 um gap between the lower SRAMs of the stack
+(east edges at x 129.33 um) and the south-west partition (x 131.33 um), which
+the new stack now lines for 27 um below the channel: a wire from the channel
+into that gap has few tracks on M2 to M4 beside the SRAMs and detours. The
+detailed route that make started next was stopped at once, since timing was
+not nearly met. The next run keeps the stack farther from the
+partitions (or blocks placement in that gap) and repairs setup after the last
+full route.
+
+.. image:: ebu_top_place_run28.png
+
+The picture shows run 28's placement density (``flow/picture.tcl`` on
+``3_place.odb``): the five small SRAMs beside the central channel, three
+below and two above its mouth, which is open.

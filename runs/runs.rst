@@ -297,3 +297,23 @@ paths.
      - 0
      - 4,025 (59.0%)
      - ``ebu_partition_route.rst``
+   * - 28
+     - top, tag SRAMs beside the channel's mouth, trim mended, late clock gates delayed; after the clock tree
+     - clock tree
+     - +0.009
+     - 0
+     - -0.054
+     - 0.098 (placement)
+     - not routed
+     - 12,708 (79.3%)
+     - ``ebu_top_route.rst``
+   * - 28
+     - the same, clock nets at default width and spacing; after the global route stage
+     - global route; detailed route stopped (timing not nearly met)
+     - -0.477
+     - -5.80
+     - +0.006
+     - 0
+     - not routed
+     - 13,316 (80.0%)
+     - ``ebu_top_route.rst``

@@ -21,8 +21,8 @@ on M2 to M6.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.029 ns, routed and extracted; top +0.011 ns after placement with ideal clocks, -0.120 ns after the clock tree at clock-gate enables (not routed, open) | partition: sign-off, run 27; top: runs 22 and 26 |
-| hold at FF | met | partition -0.0002 ns at one scan input (open); top +0.006 ns after the clock tree with 12,047 hold buffers | sign-off, run 27; run 26 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.029 ns, routed and extracted; top +0.013 ns after placement with ideal clocks, +0.009 ns after the clock tree, -0.477 ns after the global route stage at one `scan_out` port and -0.133 ns inside the column (not detail routed, open) | partition: sign-off, run 27; top: run 28 |
+| hold at FF | met | partition -0.0002 ns at one scan input (open); top -0.054 ns after the clock tree with 11,715 hold buffers, +0.006 ns after the global route stage | sign-off, run 27; run 28 |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
@@ -30,7 +30,7 @@ on M2 to M6.
 | top size | at most 54,000 cells synthesized | 50,628 at flow synthesis (estimate 18,000) | run 26 |
 | partition outline | 52% utilization | 149.04 x 89.64 um | runs/ebu_partition_size.rst |
 | die | about 2:1, long side north | 454.152 x 194.40 um, 130 um top column | runs/ebu_top_route.rst |
-| DRC, LVS, antennas, routing | clean | partition clean; top not routed (global route overflow 390, open) | sign-off, run 27; run 26 |
+| DRC, LVS, antennas, routing | clean | partition clean; top global route without overflow or antenna violation, not detail routed (open) | sign-off, run 27; run 28 |
 | static IR drop | 0.75% partition, 2.25% top | partition 0.72%; top not run | sign-off, run 27 |
 | clock slew | 40 ps | partition: 7 clock-gate root pins at up to 108.6 ps against sign-off's 90 ps (open) | sign-off, run 27 |
 | data slew | 90 ps | partition met | sign-off, run 27 |
@@ -58,12 +58,15 @@ and on seven clock-gate root pins over the 90 ps slew limit; both are listed
 with their figures in `signoff/pending`, as is the trunk share (93.2%
 against 95%).
 
-The top is placed at +0.011 ns with ideal clocks on a 130 um column and has a
-clock tree (setup -0.120 ns at clock-gate enables, hold met with 12,047 hold
-buffers), but its global route stops with an overflow of 390 at the corners
-where the column meets the west partitions at the central channel (run 26).
-It has no detailed route, GDS, views of its own or sign-off run yet, and flat
-timing has not been run on final databases.
+The top is placed at +0.013 ns with ideal clocks on a 130 um column, with
+the tag and miss-payload SRAMs beside the central channel's mouth rather than
+across it, and meets setup (+0.009 ns) after its clock tree (run 28). Its
+global route stage ends without overflow or antenna violations, but setup
+reads -0.477 ns there (TNS -5.80 ns), on wires that the last full route made
+longer than the repair had estimated, one of them into the 2 um gap between
+the SRAM stack and the south-west partition. Its detailed route was not run,
+so it has no GDS, views of its own or sign-off run yet, and flat timing has
+not been run on final databases (`runs/ebu_top_route.rst`, run 28).
 
 ## Layout of the repository
 
