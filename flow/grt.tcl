@@ -167,6 +167,7 @@ unblock_crossings
 
 # a level's own global route settings
 set grt_drop_clock_ndr 0
+set grt_last_setup_repair 0
 if {[file exists flow/settings/$level.grt.tcl]} {
     source flow/settings/$level.grt.tcl
 }
@@ -213,6 +214,9 @@ routed -allow_congestion -verbose
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_clock_leaves
+if {$grt_last_setup_repair} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 2 -verbose
 delay_scan_inputs
 global_connect

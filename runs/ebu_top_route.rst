@@ -214,3 +214,103 @@ full route.
 The picture shows run 28's placement density (``flow/picture.tcl`` on
 ``3_place.odb``): the five small SRAMs beside the central channel, three
 below and two above its mouth, which is open.
+
+Run 29: the first detailed route of the top
+-------------------------------------------
+
+``make ebu_top-route`` ran the detailed route on run 28's global route
+database as it stood (setup -0.477 ns), at eight threads, to learn how the
+top routes. Pin access took 6 minutes. The violation count fell slowly and
+the run was stopped during its eighth iteration, after 2 hours 10 minutes, at
+a peak of 31.9 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 79,140
+     - 46,571
+     - 47,641
+     - 23,042
+     - 17,820
+     - 15,111
+     - 13,517
+   * - minutes
+     - 30
+     - 35
+     - 27
+     - 24
+     - 13
+     - 11
+     - 12
+
+The partition, at a fifth of the cells, went from 7,805 to 14 in four
+iterations (run 27). No violation report was written before the stop, so the
+places are not known from the router. A diagnostic count of cell area in 10
+um bins over the rows of run 30's global route database gives a mean of about
+53% in the top's rows, 48 bins over 80% and 9 over 90%, all in the 130 um
+column; the placed database had 8 bins over 80%.
+The tree stage's 11,715 hold buffers are most of that growth (below).
+
+Run 30: setup repaired after the last full route
+------------------------------------------------
+
+On run 28's global route database, a diagnostic full route read setup -0.126
+ns, a setup repair took it to +0.010 ns in 11 minutes, and an incremental
+route after it left -0.0003 ns. The global route stage now repairs setup once
+more after its last full route, before its last hold repair, where a level's
+settings ask for it (``grt_last_setup_repair``, set for the top in
+``flow/settings/ebu_top.grt.tcl``). The stage ran on run 28's clock tree
+database at eight threads (outside make, with the committed scripts). The
+repair found 114 violating endpoints after the second route and ended at
++0.010 ns, but the stage's last report read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS, ns
+     - setup TNS, ns
+     - hold WNS, ns
+     - cells
+   * - 28
+     - -0.477
+     - -5.80
+     - +0.006
+     - 92,625
+   * - 30
+     - -0.172
+     - -4.79
+     - +0.006
+     - 92,631
+
+The two worst paths show why the incremental route undid the repair:
+
+.. code-block:: text
+
+   -0.172 ns  mem_rdata[186] to u_fetch.beat_data[186]: six hold buffers
+              (two from the tree stage, four from this one) zigzag between
+              x 37 and x 60 um at the north edge, three of them driving 24 to
+              26 fF with 164 to 209 ps of slew; the path has +0.191 ns of
+              hold slack at the fast corner
+   -0.122 ns  error_valid to u_miss_queue.g_entry[38].my_bypass: 20 wire and
+              fanout buffers, launched on the register tree at 673 ps (two
+              trim buffers and a leaf repair buffer) and captured behind a
+              clock gate at 526 ps
+
+The detailed placement inside the incremental route moved cells up to 49.4
+um, which is how hold buffers inserted in full bins end up far from their
+nets. Of the tree stage's 11,715 hold buffers in run 28, 7,406 sit on
+scan-input paths: the chains, stitched by location at placement, join
+neighbours whose clock nets differ by the register tree's spread and by the
+delay buffers that late clock gates got (one link: 347 ps at the launch, 471
+ps at the capture behind ``clock_gate_delay_115`` to ``_118``, fast corner,
+nine hold buffers).

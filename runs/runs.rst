@@ -317,3 +317,23 @@ paths.
      - not routed
      - 13,316 (80.0%)
      - ``ebu_top_route.rst``
+   * - 29
+     - top, detailed route of run 28's global route database
+     - detailed route, stopped in its eighth iteration (13,517 violations after the seventh)
+     - -0.477 (global route)
+     - -5.80 (global route)
+     - +0.006 (global route)
+     - 0
+     - 13,517 (router, iteration 6)
+     - 13,316 (80.0%)
+     - ``ebu_top_route.rst``
+   * - 30
+     - top, setup repaired after the global route stage's last full route; on run 28's clock tree database
+     - global route
+     - -0.172
+     - -4.79
+     - +0.006
+     - 0
+     - not routed
+     - 13,318 (80.0%)
+     - ``ebu_top_route.rst``

@@ -7,3 +7,11 @@
 # clock nets are therefore routed at default width and spacing; the trunk's own nets never had a
 # rule. Sign-off's timing includes the coupling of the routed clock wires.
 set grt_drop_clock_ndr 1
+
+# The repaired netlist is routed afresh, and that route gives some long top wires another path than
+# the one the setup repair had estimated: in run 28 the stage ended at -0.477 ns on a scan output
+# whose wire had gone through the 2 um gap between an SRAM stack and a partition. Setup is therefore
+# repaired once more on the last full route, before the hold repair and the incremental route
+# (diagnostic on run 28's database: a fresh full route read -0.126 ns, the repair took it to
+# +0.010 ns in 11 minutes, and the incremental route after it left -0.0003 ns).
+set grt_last_setup_repair 1
