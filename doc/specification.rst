@@ -765,7 +765,10 @@ Scan
 ~~~~
 
 Scan uses muxed scan flops stitched by location, four chains in each
-partition and four in the top, 20 chains in all at top-level ports. Clock
+partition and four in the top, 20 chains in all at top-level ports. The top's
+chains are stitched again after its clock tree, with the flops of each clock
+net next to each other, so that scan-input hold depends on the skew between
+clock nets only where a chain passes from one net to the next. Clock
 gates are ``ICGx*`` cells behind ``ebu_clock_gate``, with their test enable on
 ``scan_en``. SRAMs, clock gates and synchronizers are behind wrappers. Shift
 runs at 100 MHz on both clocks, and a shift simulation through each chain

@@ -144,6 +144,20 @@ if {[llength $trunk_roots]} {
     estimate_parasitics -placement
 }
 
+# a level's own tree settings
+set scan_restitch 0
+if {[file exists flow/settings/$level.cts.tcl]} {
+    source flow/settings/$level.cts.tcl
+}
+if {$scan_restitch} {
+    source flow/scan_restitch.tcl
+    scan_restitch $scan_chains
+    estimate_parasitics -placement
+    repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # setup at the slow corner, then hold at the fast corner with margin for flat timing at the top
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20 -verbose

@@ -1,6 +1,8 @@
 CHECK_THREADS ?= 4
 CHECK_DIR := build/checks
 SCAN_STAGE ?= 3_1_gpl
+# the top's chains are stitched again after its clock tree
+SCAN_STAGE_ebu_top ?= 4_cts
 
 # the latest database of a level, and the latest routed one
 check_latest = $(firstword $(wildcard $(foreach stage,6_final 5_3_eco 5_2_route 5_1_grt 4_cts 3_place,build/$(1)/$(stage).odb)))
@@ -22,9 +24,9 @@ endef
 define check_level
 .PHONY: scan-sim-$(1) check-vt-$(1) check-trunk-$(1)
 
-scan-sim-$(1): build/$(1)/$(SCAN_STAGE).odb $(if $(filter ebu_top,$(1)),build/ebu_partition/$(SCAN_STAGE).odb)
+scan-sim-$(1): build/$(1)/$(or $(SCAN_STAGE_$(1)),$(SCAN_STAGE)).odb $(if $(filter ebu_top,$(1)),build/ebu_partition/$(SCAN_STAGE).odb)
 	$$(call check_run,scan-sim-$(1),CHECK_THREADS=$(CHECK_THREADS) SCAN_BUILD_DIR=$(CHECK_DIR)/scan_$(1) \
-	  PARTITION_DB=build/ebu_partition/$(SCAN_STAGE).odb tests/scan/run.sh $(1) build/$(1)/$(SCAN_STAGE).odb)
+	  PARTITION_DB=build/ebu_partition/$(SCAN_STAGE).odb tests/scan/run.sh $(1) build/$(1)/$(or $(SCAN_STAGE_$(1)),$(SCAN_STAGE)).odb)
 
 check-vt-$(1):
 	$$(if $$(or $$(CHECK_DB),$$(call check_latest,$(1))),,$$(call check_missing,vt,placed,$(1)))

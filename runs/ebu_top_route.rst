@@ -314,3 +314,60 @@ neighbours whose clock nets differ by the register tree's spread and by the
 delay buffers that late clock gates got (one link: 347 ps at the launch, 471
 ps at the capture behind ``clock_gate_delay_115`` to ``_118``, fast corner,
 nine hold buffers).
+
+Run 31: the top's scan chains stitched again after the tree
+-----------------------------------------------------------
+
+The clock tree stage now stitches the top's chains again once the tree, its
+trim and the clock gates' delays are in (``flow/scan_restitch.tcl``, asked for
+in ``flow/settings/ebu_top.cts.tcl``). Each chain is traced from its scan
+input through any buffers; between the chain's ends and its lockup latches,
+the flops of one clock net are taken together, each net entered where the old
+order first reached it and walked by nearest neighbour. The buffers of the old
+links that then drive nothing are removed by the resizer, and the electrical
+repair runs once more before the setup and hold repair. On run 28's tree
+database (diagnostic) this took the top's scan wire from 85.3 to 49.0 mm
+(median link 5.5 to 1.9 um), and the shift simulation passed on all 20 chains.
+Two first attempts stopped: ``odb::dbInst_destroy`` on the old buffers left the
+estimator inconsistent (EST-0104) and the electrical repair after it crashed
+(signal 11 in ``repair_design``); both went away with ``remove_buffers`` after
+a fresh estimate.
+
+``make ebu_top-grt`` then ran the clock tree stage from run 28's placement at
+eight threads. The tree, its trim (680 buffers) and the 285 gate delay
+buffers came out as in run 28; 11,440 links were stitched again, 1,143 old
+link buffers removed and 486 buffers inserted by the repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the clock tree stage
+     - run 28
+     - run 31
+   * - cells
+     - 86,606
+     - 79,805
+   * - hold buffers
+     - 11,715
+     - 5,578
+   * - of them on scan-input paths
+     - 7,406
+     - 1,713
+   * - cell area, um2 (utilization)
+     - 12,708 (79.3%)
+     - 12,225 (78.7%)
+   * - setup WNS
+     - +0.009 ns
+     - +0.009 ns
+   * - hold WNS
+     - -0.054 ns
+     - -0.029 ns
+
+Hold repair stopped with RSZ-0064 in both runs. In run 31 its worst
+endpoints are a scan input behind a delayed clock gate
+(``u_miss_queue.g_word[6].my_next[1]``, -0.028 ns) and the fetch buffer's
+inputs from ``mem_rdata`` (-0.024 ns), whose minimum input delay of 0 counts
+from the mean clock arrival while their registers are clocked later.
+
+``make scan-sim-ebu_top``, which now reads the top's clock tree database,
+traced and shifted all 20 chains of run 31 with no wrong bit.
