@@ -337,3 +337,13 @@ paths.
      - not routed
      - 13,318 (80.0%)
      - ``ebu_top_route.rst``
+   * - 31
+     - top, scan chains stitched again by clock net after the tree; after the clock tree
+     - clock tree
+     - +0.009
+     - 0
+     - -0.029
+     - 0.098 (placement)
+     - not routed
+     - 12,225 (78.7%)
+     - ``ebu_top_route.rst``

@@ -21,8 +21,8 @@ on M2 to M6.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.029 ns, routed and extracted; top +0.013 ns after placement with ideal clocks, +0.009 ns after the clock tree, -0.477 ns after the global route stage at one `scan_out` port and -0.133 ns inside the column (not detail routed, open) | partition: sign-off, run 27; top: run 28 |
-| hold at FF | met | partition -0.0002 ns at one scan input (open); top -0.054 ns after the clock tree with 11,715 hold buffers, +0.006 ns after the global route stage | sign-off, run 27; run 28 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.029 ns, routed and extracted; top +0.013 ns after placement with ideal clocks, +0.009 ns after the clock tree, -0.172 ns after the global route stage (not detail routed, open) | partition: sign-off, run 27; top: runs 28, 31 and 30 |
+| hold at FF | met | partition -0.0002 ns at one scan input (open); top -0.029 ns after the clock tree with 5,578 hold buffers, +0.006 ns after the global route stage | sign-off, run 27; runs 31 and 30 |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
@@ -60,13 +60,16 @@ against 95%).
 
 The top is placed at +0.013 ns with ideal clocks on a 130 um column, with
 the tag and miss-payload SRAMs beside the central channel's mouth rather than
-across it, and meets setup (+0.009 ns) after its clock tree (run 28). Its
-global route stage ends without overflow or antenna violations, but setup
-reads -0.477 ns there (TNS -5.80 ns), on wires that the last full route made
-longer than the repair had estimated, one of them into the 2 um gap between
-the SRAM stack and the south-west partition. Its detailed route was not run,
-so it has no GDS, views of its own or sign-off run yet, and flat timing has
-not been run on final databases (`runs/ebu_top_route.rst`, run 28).
+across it (run 28). Its clock tree stage now stitches the scan chains again
+by clock net, which halved the hold buffers (5,578 against 11,715) at
+unchanged setup (+0.009 ns), with hold at -0.029 ns (run 31). The global
+route stage repairs setup again after its last full route (-0.172 ns against
+-0.477 ns on run 28's tree, run 30). A first detailed route of run 28's
+global route was stopped after seven iterations at 13,517 violations, since
+it converged too slowly (run 29); the column's rows were then up to 96% full
+in 10 um bins. The top therefore still has no detailed route, GDS, views or
+sign-off run, and flat timing has not been run on final databases
+(`runs/ebu_top_route.rst`, runs 29 to 31).
 
 ## Layout of the repository
 
