@@ -347,3 +347,13 @@ paths.
      - not routed
      - 12,225 (78.7%)
      - ``ebu_top_route.rst``
+   * - 31
+     - the same; after the global route stage
+     - global route, stopped on overflow after its last incremental route
+     - -1.204
+     - -1,000
+     - +0.007
+     - 206
+     - not routed
+     - 12,703 (79.3%)
+     - ``ebu_top_route.rst``
