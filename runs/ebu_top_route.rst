@@ -372,7 +372,7 @@ from the mean clock arrival while their registers are clocked later.
 ``make scan-sim-ebu_top``, which now reads the top's clock tree database,
 traced and shifted all 20 chains of run 31 with no wrong bit.
 
-The global route stage that make ran next (82 minutes) routed the tree
+The global route stage that make ran next (70 minutes) routed the tree
 database twice without overflow, at 29.4% and 30.3% usage against 32.1% in
 run 30, and its repairs needed fewer buffers (579 and 483 endpoints with hold
 violations against 2,153 and 499). After the second full route, however, the
@@ -388,12 +388,13 @@ that ends the stage overflowed:
    Total   31.68%      6 / 15 / 206
    grt: overflow 206, antenna violations 0
 
-201 of the 206 overflowing gcells lie in two 20 um bins at the north edge (x
-20 to 60 um, y 180 to 200 um), where the ``mem_`` ports, their input buffers
-and the fetch buffer's hold buffers are. The stage's last report reads setup
--1.204 ns (TNS -1,000 ns, into ``u_miss_queue.g_entry[*].my_state``), hold
-+0.007 ns, 84,023 cells (92,631 in run 30), so the detours around that spot
-have wrecked the column's timing. The stage stopped on the overflow and wrote
+201 of the 204 overflowing entries in the router's congestion report lie in two
+20 um bins at the north edge (x 20 to 60 um, y 180 to 200 um), where the
+``mem_`` ports, their input buffers and the fetch buffer's hold buffers are.
+The stage's last report reads setup -1.204 ns (TNS -1,000 ns, into
+``u_miss_queue.g_entry[*].my_state``), hold +0.007 ns, 84,023 cells (92,631
+in run 30). The detours around that spot are the likely cause of the setup
+loss, but the paths have not been traced. The stage stopped on the overflow and wrote
 ``5_1_grt_overflow.odb``; its nets and the electrical repair's 526 buffers
 have not been read yet. That is the next work, together with the input ports'
 hold buffers, before the top is detail routed again.
