@@ -712,7 +712,13 @@ Clocks, resets and modes
      - in the top column only
 
 The top tree is balanced to the partition insertion delay taken from the
-partition views. Flat timing across both levels is run by a script of the
+partition views. The top's input ports have minimum delays that count from
+the mean clock arrival of its registers, so a port register clocked after the
+mean needs that much more delay for hold on its input. A clock gate whose
+registers capture the ``idx_``, ``mem_`` or ``pool_`` inputs is therefore
+tapped higher in the top tree while that brings them nearer the mean, and the
+top's hold repair may use the kit's hold buffer ``HB4xp67`` besides the
+ordinary buffers. Flat timing across both levels is run by a script of the
 project, because sign-off times the top against the partition Liberty only.
 
 ``clk`` and ``hclk`` are asynchronous. All register accesses cross into the

@@ -363,3 +363,62 @@ proc trunk_skew_gates {buffer step margin limit} {
     }
     puts "cts: $missing clock gates miss their enable, $gates delayed by $added buffers"
 }
+
+# Input ports' minimum delays count from the mean clock arrival, so a port register clocked later
+# than the mean needs that much more delay on its input for hold. The fetch buffer's 256 registers
+# behind their clock gate arrived 49 ps after the mean at the slow corner (run 31's tree), and their
+# hold buffers, up to eight on each mem_rdata bit, crowded the north edge beside the mem_ ports.
+# A clock gate whose registers are mostly port registers (of inputs named PREFIX_*) is therefore
+# tapped one level higher in the tree, level by level, while that brings their mean arrival nearer
+# the registers' mean and its enable keeps the setup margin.
+proc early_port_gates {prefixes margin} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    # the register that sign-off's constraints take for the mean arrival, at the slow corner as mean_arrival reads
+    set ref_arrival [get_property [lindex [at_mean_arrival clk] 3] arrival_max_rise]
+    set ins [lsearch -all -inline -regexp [lmap p [get_ports -filter "direction == input"] {get_full_name $p}] "^([join $prefixes |])_"]
+    set port_regs [dict create]
+    foreach path [find_timing_paths -from [get_ports $ins] -path_delay min -group_path_count 5000 -endpoint_path_count 1] {
+        dict set port_regs [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} continue
+        set sinks [trunk_sinks $gated]
+        set count 0
+        foreach sink $sinks {
+            if {[dict exists $port_regs [string map {\\ ""} [file dirname $sink]]]} {
+                incr count
+            }
+        }
+        if {$count < 8 || 2 * $count < [llength $sinks]} continue
+        set clock_pin [$inst findITerm CLK]
+        while 1 {
+            set late [expr {[mean_arrival $sinks] - $ref_arrival}]
+            set net [$clock_pin getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set upper [[[$driver getInst] findITerm A] getNet]
+            if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} break
+            $clock_pin disconnect
+            $clock_pin connect $upper
+            estimate_parasitics -placement
+            set after [expr {[mean_arrival $sinks] - $ref_arrival}]
+            set enable [get_property [get_pins [$inst getName]/ENA] slack_max]
+            if {abs($after) > abs($late) - 5 || $enable < $margin} {
+                $clock_pin disconnect
+                $clock_pin connect $net
+                estimate_parasitics -placement
+                puts [format "cts: gate %s of %d port registers left at %+.1f ps from the mean (one level up: %+.1f ps, enable %.1f ps)" \
+                    [$inst getName] $count $late $after $enable]
+                break
+            }
+            puts [format "cts: gate %s of %d port registers tapped above %s: %+.1f to %+.1f ps from the mean, enable %.1f ps" \
+                [$inst getName] $count [[$driver getInst] getName] $late $after $enable]
+            incr moved
+        }
+    }
+    puts "cts: $moved clock gate taps moved up for port registers"
+}

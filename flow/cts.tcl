@@ -2,6 +2,7 @@ set design $::env(BUILD_DIR)/3_place.odb
 source flow/load.tcl
 source flow/checks.tcl
 source flow/report.tcl
+source flow/hold.tcl
 read_constraints flow/sdc/$level.sdc
 free_scan_enable
 set block [ord::get_db_block]
@@ -146,8 +147,15 @@ if {[llength $trunk_roots]} {
 
 # a level's own tree settings
 set scan_restitch 0
+set early_port_gates {}
+set hold_delay_repair 0
 if {[file exists flow/settings/$level.cts.tcl]} {
     source flow/settings/$level.cts.tcl
+}
+if {[llength $trunk_roots] && [llength $early_port_gates]} {
+    early_port_gates $early_port_gates $setup_margin
+    detailed_placement
+    estimate_parasitics -placement
 }
 if {$scan_restitch} {
     source flow/scan_restitch.tcl
@@ -160,7 +168,7 @@ if {$scan_restitch} {
 
 # setup at the slow corner, then hold at the fast corner with margin for flat timing at the top
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20 -verbose
+hold_repair -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20 -verbose
 global_connect
 detailed_placement
 optimize_mirroring

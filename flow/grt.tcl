@@ -2,6 +2,7 @@ set design $::env(BUILD_DIR)/4_cts.odb
 source flow/load.tcl
 source flow/checks.tcl
 source flow/report.tcl
+source flow/hold.tcl
 read_constraints flow/sdc/$level.sdc
 free_scan_enable
 file mkdir $build/reports
@@ -168,6 +169,7 @@ unblock_crossings
 # a level's own global route settings
 set grt_drop_clock_ndr 0
 set grt_last_setup_repair 0
+set hold_delay_repair 0
 if {[file exists flow/settings/$level.grt.tcl]} {
     source flow/settings/$level.grt.tcl
 }
@@ -204,7 +206,7 @@ route_incremental
 # setup at the slow corner, then hold at the fast corner
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10 -verbose
+hold_repair -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10 -verbose
 global_connect
 detailed_placement
 
@@ -217,7 +219,7 @@ repair_clock_leaves
 if {$grt_last_setup_repair} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 2 -verbose
+hold_repair -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 2 -verbose
 delay_scan_inputs
 global_connect
 route_incremental

@@ -2,8 +2,19 @@ set design $::env(BUILD_DIR)/5_1_grt.odb
 source flow/load.tcl
 file mkdir $build/reports
 
+# a level's own detailed route settings
+set route_end_iteration 0
+set route_keep_violations 0
+if {[file exists flow/settings/$level.route.tcl]} {
+    source flow/settings/$level.route.tcl
+}
+set route_args {}
+if {$route_end_iteration > 0} {
+    lappend route_args -droute_end_iter $route_end_iteration
+}
+
 # detailed route on the global route's guides
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 2 -verbose 1 {*}$route_args
 
 set handle [open $build/reports/5_2_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $handle]]
@@ -14,9 +25,12 @@ puts "route: $violations violations, $antennas antenna violations"
 set handle [open $build/5_2_route.metrics w]
 puts $handle "stage route\ndrc_violations $violations\nantenna_violations $antennas"
 close $handle
-if {$violations || $antennas} {
+if {$antennas || ($violations && !$route_keep_violations)} {
     write_db $build/5_2_route_violations.odb
     error "route: $violations violations, $antennas antenna violations"
+}
+if {$violations} {
+    puts "route: the level's settings keep the database with its $violations violations, for sign-off to count"
 }
 
 write_db $build/5_2_route.odb

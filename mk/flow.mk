@@ -80,21 +80,21 @@ build/$(1)/3_place.odb: build/$(1)/3_place.sig | build/$(1)/3_1_gpl.odb
 	@cat build/$(1)/3_place.metrics
 
 build/$(1)/4_cts.sig: build/$(1)/3_place.sig FORCE
-	$$(call flow_sign,$$< flow/cts.tcl flow/clock_trunk.tcl flow/scan_restitch.tcl $$(wildcard flow/settings/$(1).cts.tcl),true)
+	$$(call flow_sign,$$< flow/cts.tcl flow/clock_trunk.tcl flow/scan_restitch.tcl flow/hold.tcl $$(wildcard flow/settings/$(1).cts.tcl),true)
 
 build/$(1)/4_cts.odb: build/$(1)/4_cts.sig | build/$(1)/3_place.odb
 	$$(call flow_run,$(1),4_cts,openroad -no_init -exit flow/cts.tcl)
 	@cat build/$(1)/4_cts.metrics
 
 build/$(1)/5_1_grt.sig: build/$(1)/4_cts.sig FORCE
-	$$(call flow_sign,$$< flow/grt.tcl $$(wildcard flow/settings/$(1).grt.tcl),true)
+	$$(call flow_sign,$$< flow/grt.tcl flow/hold.tcl $$(wildcard flow/settings/$(1).grt.tcl),true)
 
 build/$(1)/5_1_grt.odb: build/$(1)/5_1_grt.sig | build/$(1)/4_cts.odb
 	$$(call flow_run,$(1),5_1_grt,openroad -no_init -exit flow/grt.tcl)
 	@cat build/$(1)/5_1_grt.metrics
 
 build/$(1)/5_2_route.sig: build/$(1)/5_1_grt.sig FORCE
-	$$(call flow_sign,$$< flow/route.tcl,true)
+	$$(call flow_sign,$$< flow/route.tcl $$(wildcard flow/settings/$(1).route.tcl),true)
 
 build/$(1)/5_2_route.odb: build/$(1)/5_2_route.sig | build/$(1)/5_1_grt.odb
 	$$(call flow_run,$(1),5_2_route,openroad -no_init -exit flow/route.tcl)

@@ -398,3 +398,125 @@ loss, but the paths have not been traced. The stage stopped on the overflow and 
 ``5_1_grt_overflow.odb``; its nets and the electrical repair's 526 buffers
 have not been read yet. That is the next work, together with the input ports'
 hold buffers, before the top is detail routed again.
+
+Run 32: a full route after the overflowing incremental route
+------------------------------------------------------------
+
+The global route stage was given a fallback: when its last incremental route
+overflows, route the whole design again. ``make ebu_top-grt`` ran it on run
+31's tree database at eight threads. Up to the last incremental route the
+stage repeated run 31 exactly (overflow 206, the same counts of repair and
+hold buffers). The full route after it ran 50 extra iterations in 25 minutes
+and ended worse:
+
+.. code-block:: text
+
+   Layer   Usage   Max H / Max V / Total Overflow
+   M2      43.06%      2 /  0 /   7
+   M3      41.60%      0 /  3 /  17
+   M4      38.58%      2 /  0 /  13
+   M5      24.54%      0 /  4 /  27
+   M6      20.30%      4 /  1 / 176
+   M7       7.78%      1 /  4 /  73
+   Total   31.90%      9 / 12 / 313
+   grt: overflow 313, antenna violations 0
+
+The overflow stayed in the same two 20 um bins at the north edge (x 20 to 60
+um, y 180 to 200 um) and moved up to M6 and M7 over the ``mem_`` pins on M5;
+the stage's last report read setup -0.960 ns and hold -0.016 ns. A fresh
+route does not find room that an incremental one misses, so the fallback was
+taken out again, and the cause was read instead.
+
+In run 31's global route database, 50 by 24 um at the ``mem_`` ports (x 15
+to 65 um, y above 170 um) hold 2,696 hold buffers, 252 input buffers, 308
+wire buffers and 647 synthesized cells; the bins at y 190 um are 92% to 101%
+full. A ``mem_rdata`` bit goes through up to eight hold buffers (BUFx2 and
+BUFx3) before ``u_fetch.beat_data``. Its minimum input delay of 0 counts from
+the mean clock arrival (the reference register's early arrival, 310 ps at the
+fast corner), while the fetch buffer's registers sit behind their clock gate
+and three buffer levels, 49 ps later than the mean at the slow corner, and
+capture at 407 ps at the fast corner with the late derate: ``mem_rdata[186]``
+needed about 110 ps of delay for hold, at 11 ps a BUFx2.
+
+Run 33: port registers' clock gates tapped higher, hold repair with the delay cell
+---------------------------------------------------------------------------------
+
+Two changes follow from run 32's reading, both asked for by the top's stage
+settings only:
+
+- ``early_port_gates`` (``flow/clock_trunk.tcl``, called by the clock tree
+  stage): a clock gate whose registers are mostly port registers of the
+  ``idx_``, ``mem_`` and ``pool_`` inputs is tapped one level higher in the
+  tree, level by level, while that brings their mean arrival nearer the mean
+  of all registers and its enable keeps the setup margin. Of the eight such
+  gates, the fetch buffer's moved one level (from 48.9 to 9.9 ps after the
+  mean at the slow corner, enable slack 214 ps); the seven others were within
+  14 ps of the mean, and one level up would have put them 18 to 47 ps before
+  it, so they stayed.
+- ``hold_repair`` (``flow/hold.tcl``, called by the clock tree and global route
+  stages): the repair may use the kit's hold buffer ``HB4xp67`` (29 ps at the
+  fast corner for 0.102 um2, against 11 ps for 0.073 um2 of BUFx2), which the
+  flow's dont_use list keeps out of every other repair.
+
+The clock tree stage ran from run 28's placement outside make at four
+threads; the same stage with the committed scripts at eight threads gave the
+same metrics and a DEF that differs only in the orientation of five cells.
+The global route stage ran on the four-thread database at eight threads,
+outside make, and both databases were then put under ``build/`` for make.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the clock tree stage
+     - run 31
+     - run 33
+   * - cells
+     - 79,805
+     - 77,130
+   * - hold cells (of them beside the ``mem_`` ports)
+     - 5,578 BUFx2 (1,782)
+     - 2,768 HB4xp67 and 135 BUFx2 (740)
+   * - cell area, um2 (utilization)
+     - 12,225 (78.7%)
+     - 12,110 (78.6%)
+   * - setup WNS
+     - +0.009 ns
+     - +0.010 ns
+   * - hold WNS
+     - -0.029 ns (RSZ-0064)
+     - +0.005 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route stage
+     - run 31
+     - run 33
+   * - first full route, usage and overflow
+     - 29.40%, 0
+     - 29.06%, 0
+   * - endpoints with hold violations after it
+     - 579
+     - 427
+   * - buffers of the repair after the second full route
+     - 526 in 303 nets
+     - 467 in 263 nets
+   * - last incremental route, usage and overflow
+     - 31.68%, 206
+     - 29.79%, 0
+   * - setup WNS and TNS, ns
+     - -1.204 and -1,000
+     - -0.045 and -1.26
+   * - hold WNS, ns
+     - +0.007
+     - +0.007
+   * - cells
+     - 84,023
+     - 80,065
+
+The stage ended without overflow or antenna violation. Its worst setup paths
+are ``scan_out[13]`` against its functional output budget (-0.045 ns) and
+``u_miss_queue.entry[*]`` data inputs (-0.028 ns and less). After the stage,
+932 hold cells stand beside the ``mem_`` ports against 2,696 in run 31, though
+the thin bins along the north edge (y 190 to 194.4 um) are still 94% to 102%
+full in cell area, with the ports' input buffers.

@@ -357,3 +357,33 @@ paths.
      - not routed
      - 12,703 (79.3%)
      - ``ebu_top_route.rst``
+   * - 32
+     - top, the global route stage routing again in full after an overflowing incremental route; on run 31's clock tree database
+     - global route, stopped on overflow after the full route
+     - -0.960
+     - -26,696
+     - -0.016
+     - 313
+     - not routed
+     - 12,703 (79.3%)
+     - ``ebu_top_route.rst``
+   * - 33
+     - top, clock gates of port registers tapped higher and hold repair with HB4xp67; after the clock tree, from run 28's placement
+     - clock tree
+     - +0.010
+     - 0
+     - +0.005
+     - 0.098 (placement)
+     - not routed
+     - 12,110 (78.6%)
+     - ``ebu_top_route.rst``
+   * - 33
+     - the same; after the global route stage
+     - global route
+     - -0.045
+     - -1.26
+     - +0.007
+     - 0
+     - not routed
+     - 12,504 (79.1%)
+     - ``ebu_top_route.rst``

@@ -15,3 +15,6 @@ set grt_drop_clock_ndr 1
 # (diagnostic on run 28's database: a fresh full route read -0.126 ns, the repair took it to
 # +0.010 ns in 11 minutes, and the incremental route after it left -0.0003 ns).
 set grt_last_setup_repair 1
+
+# hold repair may use the delay cell, as in the clock tree stage (flow/hold.tcl)
+set hold_delay_repair 1

@@ -21,8 +21,8 @@ on M2 to M6.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.029 ns, routed and extracted; top +0.013 ns after placement with ideal clocks, +0.009 ns after the clock tree, -0.172 ns after the global route stage on run 28's tree and -1.204 ns with overflow on run 31's (not detail routed, open) | partition: sign-off, run 27; top: runs 28, 31 and 30 |
-| hold at FF | met | partition -0.0002 ns at one scan input (open); top -0.029 ns after the clock tree with 5,578 hold buffers, +0.006 ns after the global route stage | sign-off, run 27; runs 31 and 30 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.029 ns, routed and extracted; top +0.013 ns after placement with ideal clocks, +0.010 ns after the clock tree, -0.045 ns after the global route stage (not yet on extracted wires, open) | partition: sign-off, run 27; top: runs 28 and 33 |
+| hold at FF | met | partition -0.0002 ns at one scan input (open); top +0.005 ns after the clock tree with 2,903 hold cells, +0.007 ns after the global route stage | sign-off, run 27; run 33 |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
@@ -30,7 +30,7 @@ on M2 to M6.
 | top size | at most 54,000 cells synthesized | 50,628 at flow synthesis (estimate 18,000) | run 26 |
 | partition outline | 52% utilization | 149.04 x 89.64 um | runs/ebu_partition_size.rst |
 | die | about 2:1, long side north | 454.152 x 194.40 um, 130 um top column | runs/ebu_top_route.rst |
-| DRC, LVS, antennas, routing | clean | partition clean; top global route without overflow or antenna violation on run 28's and run 30's tree, overflow 206 on run 31's, not detail routed (open; a first detailed route stopped at 13,517 violations) | sign-off, run 27; runs 28 to 31 |
+| DRC, LVS, antennas, routing | clean | partition clean; top global route without overflow or antenna violation (run 33), not yet detail routed (open; a first detailed route of run 28's stopped at 13,517 violations) | sign-off, run 27; runs 29 and 33 |
 | static IR drop | 0.75% partition, 2.25% top | partition 0.72%; top not run | sign-off, run 27 |
 | clock slew | 40 ps | partition: 7 clock-gate root pins at up to 108.6 ps against sign-off's 90 ps (open) | sign-off, run 27 |
 | data slew | 90 ps | partition met | sign-off, run 27 |
@@ -60,18 +60,21 @@ against 95%).
 
 The top is placed at +0.013 ns with ideal clocks on a 130 um column, with
 the tag and miss-payload SRAMs beside the central channel's mouth rather than
-across it (run 28). Its clock tree stage now stitches the scan chains again
-by clock net, which halved the hold buffers (5,578 against 11,715) at
-unchanged setup (+0.009 ns), with hold at -0.029 ns (run 31). The global
-route stage repairs setup again after its last full route (-0.172 ns against
--0.477 ns on run 28's tree, run 30). On run 31's tree, that stage's last
-incremental route overflowed by 206 at the north edge beside the `mem_` ports
-and read -1.204 ns, so the top's global route is open again. A first detailed route of run 28's
-global route was stopped after seven iterations at 13,517 violations, since
-it converged too slowly (run 29); the column's rows were then up to 96% full
-in 10 um bins. The top therefore still has no detailed route, GDS, views or
-sign-off run, and flat timing has not been run on final databases
-(`runs/ebu_top_route.rst`, runs 29 to 31).
+across it (run 28). Its clock tree stage stitches the scan chains again by
+clock net (run 31), taps the clock gate of the fetch buffer's port registers
+one level higher in the tree, and lets hold repair use the kit's hold buffer
+HB4xp67 (run 33): the stage ends at +0.010 ns setup and +0.005 ns hold with
+2,903 hold cells, against 11,715 hold buffers in run 28. The global route
+stage then ends without overflow at -0.045 ns setup and +0.007 ns hold (run
+33); before these changes its last incremental route overflowed at the north
+edge, where the ``mem_`` ports' hold buffers were (runs 31 and 32). A first
+detailed route of run 28's global route was stopped after seven iterations at
+13,517 violations (run 29). The top's detailed route now stops after eight
+iterations and keeps its violations for sign-off to count
+(``flow/settings/ebu_top.route.tcl``), so that the first pass reaches GDS and
+sign-off; a clean route is open. The top still has no GDS, views or sign-off
+run, and flat timing has not been run on final databases
+(``runs/ebu_top_route.rst``, runs 29 to 33).
 
 ## Layout of the repository
 
