@@ -32,6 +32,25 @@ proc scan_next {net depth} {
     return {}
 }
 
+# The pin where the chain's own path to LAST begins: the input of the first of the buffers on PATH
+# from which each buffer drives only the next one (or LAST), else LAST itself.
+proc scan_sink {last path} {
+    set sink $last
+    for {set index [expr {[llength $path] - 1}]} {$index >= 0} {incr index -1} {
+        set buffer [lindex $path $index]
+        set out [[$buffer findITerm Y] getNet]
+        set loads [llength [$out getBTerms]]
+        foreach iterm [$out getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads != 1} break
+        set sink [$buffer findITerm A]
+    }
+    return $sink
+}
+
 # After the tree, each run of flops between the chain's ends and its lockup latches is stitched
 # again so that the flops of one clock net follow each other. Scan-in hold then needs repair only
 # where the chain passes from one net to the next, rather than between neighbours on nets whose
@@ -53,8 +72,14 @@ proc scan_restitch {chains} {
             }
             lassign $next kind first last path
             if {$kind ne "flop"} {
+                # The run's sink is where the chain's own path to the lockup or the scan output
+                # begins, not the first buffer on the way: that buffer can drive functional loads
+                # too, and moving it moved them with it (runs 31 to 33: 14 registers whose next
+                # state differed from the synthesized netlist at sign-off). Buffers before the sink
+                # keep their other loads, or are removed below when they have none.
                 if {[llength $run]} {
-                    lappend runs [list $run $first]
+                    lappend runs [list $run [scan_sink $last $path]]
+                    lappend buffers {*}$path
                 }
                 set run {}
                 if {$kind eq "port"} break

@@ -91,3 +91,40 @@ min = 240
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch joins the scan chain where it passes from clk to hclk flops, and is transparent only while clk is low"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_araddr[0]", "mem_araddr[1]", "mem_araddr[2]", "mem_araddr[3]", "mem_araddr[4]", "mem_araddr[5]", "mem_arlen[2]", "mem_arlen[3]", "mem_arlen[4]", "mem_arlen[5]", "mem_arlen[6]", "mem_arlen[7]"]
+reason = "a read starts on a 64-byte boundary (a whole row at offset 0, a half row at 0 or 64) and is 4 or 2 beats long, so the address's six low bits and the length's six high bits are zero (Interface, Row fetch)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_htrans[0]", "mem_rlast"]
+reason = "the AHB-Lite slave answers SEQ as NONSEQ, so only htrans[1] (transfer or idle) is read; the miss queue counts the beats of each read in its entry, named by mem_rid, and that count marks the last beat"
+
+# The crossings between clk and hclk are those of the configuration handshake (Specification, Clocks).
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hrst_n"]
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer of its own clock, whose output the registered reset copies take"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.request", "u_cfg.acknowledge", "u_cfg.ready", "u_cfg.irq_pending"]
+reason = "the levels of the four-phase request and acknowledge, the core's ready and its interrupt, each held until the other side has seen it, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.request_data", "u_cfg.request_index", "u_cfg.request_write"]
+reason = "held by the AHB side from before the request rises until the acknowledge is seen; the core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.acknowledge_data", "u_cfg.acknowledge_refused"]
+reason = "held by the core from before the acknowledge rises until the request falls; the AHB side takes them only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["cfg_hrdata"]
+to = ["scan_out"]
+reason = "a chain's last flop is the AHB read-data register, and its scan output carries that bit in func mode as well; scan_out is read only in shift mode, where both clocks are the tester's"

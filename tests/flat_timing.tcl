@@ -101,7 +101,10 @@ foreach name $hierarchical {
     read_spef -path $name [dict get $inputs partition_spef]
 }
 
-# the top's constraints in functional mode, with the clocks through the built tree
+# the top's constraints in functional mode, with the clocks through the built tree; the port
+# budgets count from the mean clock arrival only when the SDC is read with the tree marked built
+# (before this, flat timing on run 33 read scan_out[13] against an ideal capture edge, -638 ps)
+set ::clock_tree_built 1
 source [dict get $inputs sdc]
 set_propagated_clock [all_clocks]
 
