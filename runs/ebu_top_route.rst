@@ -520,3 +520,124 @@ are ``scan_out[13]`` against its functional output budget (-0.045 ns) and
 932 hold cells stand beside the ``mem_`` ports against 2,696 in run 31, though
 the thin bins along the north edge (y 190 to 194.4 um) are still 94% to 102%
 full in cell area, with the ports' input buffers.
+
+Run 33: the top's detailed route, a first pass to sign-off
+----------------------------------------------------------
+
+``make ebu_top-route`` detail routed run 33's global route database at eight
+threads, with the router stopped by ``-droute_end_iter 8`` (its iterations 0
+to 8) and the database kept with the violations left
+(``flow/settings/ebu_top.route.tcl``). It took 2 hours 3 minutes, with a peak
+of 29.6 GB:
+
+.. code-block:: text
+
+   iteration    0       1       2       3       4      5      6      7      8
+   run 29   79,140  46,571  47,641  23,042  17,820 15,111 13,517    (stopped)
+   run 33   65,391  35,260  36,294  14,760  10,569  8,322  7,367  6,474  5,933
+
+   Viol/Layer     M2   V2   M3   V3   M4   V4   M5   V5   M6   V6   M7
+   CutSpcTbl       0    0    0  255    0  144    0   12    0    6    0
+   EOL           234    0  197    0  154    0   38    0    8    0    3
+   Metal Spacing 152    0  301    0   73    0   29    0    7    0    3
+   Short         745   59  369    8  323    7   62    4   36    1    3
+   eolKeepOut    930    0  647    0  868    0  198    0   45    0    9
+   route: 5933 violations, 0 antenna violations
+
+The violations are not spread over the column. Binned by their boxes in 20
+um squares, 5,034 of the 5,933 lie in two squares, x 60 to 80 um and y 80 to
+120 um, and in 4 um squares most lie in x 60 to 84 um, y 84 to 116 um: the
+column's middle at the central channel's mouth, where the column's wires to
+all four partitions and to the tag SRAMs (at x 114.7 um) meet. After
+iteration 2 the same area already held most of them (x 40 to 100 um, y 60 to
+140 um). The cells there, within x 60 to 84 and y 84 to 116 um, are 842 wire
+buffers, 579 fanout buffers, 236 slew buffers, 97 length buffers and 1,590
+synthesized cells, and the rows between x 40 and 100 um and y 60 and 140 um
+are 74% full in cell area on average after the global route stage, against
+53% in the rest of the column (10 um bins). The global route had no overflow
+there: its layer adjustments (M2 0.3, M3 0.15, M4 to M7 0.1) leave the
+router more tracks than the detailed route can use among pins this dense.
+
+.. image:: ebu_top_route.png
+   :alt: the top after run 33's detailed route, the column on the west with the densest wiring in its middle
+
+A clean top route needs that spot relieved: fewer cells in it (a lower
+placement density there, or padding on its cells), higher adjustments on the
+layers where the violations are (M2 to M4), or a changed path for the wires
+that cross it. None of these has been tried yet.
+
+Run 33: the top's first sign-off run
+------------------------------------
+
+``make ebu_top-gds ebu_top-final-picture`` took run 33's routed database on:
+the ECO stage passes it through (no rounds for the top) and read setup -0.114
+ns and hold +0.001 ns on extracted wires, with two clock drivers over 80 ps;
+the final stage's report agrees (-0.114 ns, TNS -35.4 ns, hold +0.001 ns,
+80,065 cells). ``signoff run signoff/ebu_top.toml -j 12 --record`` then ran
+every check on the final database and GDS, both modes, all corners. What it
+found, and what each finding traces to:
+
+- equiv: 14 of 11,481 registers' next states differ from the synthesized
+  netlist (``cfg_hresp``, ``u_cfg.request``, ``u_cfg.u_ahb.state[1]``,
+  ``u_miss_queue.g_entry[54].my_state[0]``, ``group_used[6]`` and the queue's
+  free-entry registers). The same check passed on the placed database
+  (``3_place.odb``) and failed on the clock tree database (``4_cts.odb``).
+  Tracing the cone of ``u_cfg.request``: ``gain6784``, a fanout buffer after
+  ``u_cfg.u_ahb.state[4]`` that drives three gates and, through
+  ``output1015``, a scan output, had its input moved to
+  ``cfg_hrdata[3]``'s output. The scan restitch (run 31) took the first
+  buffer of a chain's path to its lockup or scan output as the point to
+  reconnect, and that buffer can drive functional loads too. The restitch now
+  reconnects where the chain's own path begins (``scan_sink`` in
+  ``flow/scan_restitch.tcl``). Restitching run 28's tree database with the
+  mended script passed equiv (``signoff run --only equiv`` on that database)
+  and the shift simulation of all 20 chains. Runs 31 to 33 carry the fault;
+  the top has not been rebuilt with the mended script yet.
+- gatesim, power, ir: every test fails on the final netlist at 44 to 47 ns,
+  with an AHB ERROR response not completed in its second cycle, so the
+  workload gives no activity for power and IR drop. ``cfg_hresp`` is one of
+  the registers above.
+- rtl: in the check's random runs against the RTL, 889 registers and seven
+  address inputs of the fill buffer differ, among them the AHB slave's state;
+  this has not been traced further, and is to be run again on a rebuilt top.
+- routing, drc, lvs: the router's violations as sign-off reads them (35 of
+  39 rule items fail), 11 DRC rules marked by the deck in the 184 of 920
+  windows it ran (M4.S.2 308 times, M5.S.2 76, V4.S.1-2-3 66 and others, all
+  in the column's middle, and V7.M7.EN.1 17 times at the south edge, x 81 to
+  88 um, y 3.0 um, whose cause has not been read), and 246 shorts; all but
+  the V7 markers lie where the detailed route kept its 5,933 violations.
+- levels: the partition's own report (run 27) fails on its hold and clock
+  slew misses.
+- slack: setup -0.114 ns at SS in func (``u_miss_queue.release_entry[2]`` to
+  ``u_miss_queue.entry[2253]``, 935 endpoints); func output setup -0.057 ns
+  (``u_part2/scan_out[1]`` to ``scan_out[13]``); shift output setup -2.91
+  ns from ``cfg_hrdata[3]`` to ``scan_out[1]``: that chain ends on an
+  ``hclk`` flop while the scan ports' budget counts from ``clk``, so the
+  ``hclk``-to-``clk`` bound of 1.25 ns applies to it in shift mode too.
+- electrical: 547 pins over the 90 ps data slew at SS (worst 0.273 ns at
+  ``wire11774/A``), 166 at FF.
+- clocks: four register clock pins over 40 ps at TT (worst 61.2 ps at
+  ``u_miss_queue.entry[189]``).
+- structure and crossings: the configuration listed none of the top's
+  constant outputs, unread inputs or crossings. They are now listed with
+  their reasons in ``signoff/ebu_top.toml`` (``mem_araddr[5:0]`` and
+  ``mem_arlen[7:2]`` constant, ``cfg_htrans[0]`` and ``mem_rlast`` unread, the
+  resets, the handshake's synchronizers, its held data as qualified, and the
+  chain that ends on the AHB read-data register); the run had read the file
+  before, and ``signoff run --only structure,crossings`` with the entries
+  passed both.
+
+Passed: lock, size, placement, bench, design, coverage, grid, macros,
+parasitics, corners, mutants, exceptions, constrained, sdc, goals (246 rows
+per 1,000 cycles on the RTL bench). The verdict is SIGNOFF FAIL, with 15
+checks passed; the run took 37 minutes at 12 cores.
+
+The project's own checks on the same databases: flat timing across both
+levels reads setup -0.114 ns at the slow corner (TNS -35.5 ns) and hold
+-0.0005 ns at the fast corner, inside the partitions at
+``g_lane[2].u_lane.u_add.first_both_zero``, the partition's own hold miss;
+the first flat run had read the top's port budgets against an ideal clock
+edge (-0.638 ns at ``scan_out[13]``), because ``tests/flat_timing.tcl`` read
+the SDC before marking the tree built, which it now does. The top's clock
+trunk is 65.9% on M6 and M7 for ``clk`` and 82.1% for ``hclk`` (at least
+95%); its SLVT share is 10.5% (at most 28%).

@@ -387,3 +387,13 @@ paths.
      - not routed
      - 12,504 (79.1%)
      - ``ebu_top_route.rst``
+   * - 33
+     - the same; detailed route stopped after nine iterations, and the final stage
+     - final (GDS, sign-off run; the route keeps its violations)
+     - -0.114
+     - -35.4
+     - +0.001
+     - 0
+     - 5,933 (router)
+     - 12,504 (79.1%)
+     - ``ebu_top_route.rst``

@@ -17,3 +17,21 @@ ebu_partition,setup_slack_ns,0.028904
 ebu_partition,synth_cells,18154
 ebu_partition,timed_endpoints,17764
 ebu_partition,wire_length_um,213229
+ebu_top,bench_double_rows_per_kcycle,241
+ebu_top,bench_miss_rows_per_kcycle,229
+ebu_top,bench_rows_per_kcycle,246
+ebu_top,bench_single_rows_per_kcycle,201
+ebu_top,bench_workload_from_ns,3298
+ebu_top,bench_workload_to_ns,15798
+ebu_top,cell_area_um2,12331.6
+ebu_top,core_area_um2,86888.6
+ebu_top,die_area_um2,88287.1
+ebu_top,excepted_endpoints,1516
+ebu_top,exceptions,7
+ebu_top,hold_slack_ns,0.001271
+ebu_top,max_delays_ns,1.25
+ebu_top,period_ns,1.25
+ebu_top,setup_slack_ns,-2.91039
+ebu_top,synth_cells,50616
+ebu_top,timed_endpoints,52610
+ebu_top,wire_length_um,901982

@@ -21,8 +21,8 @@ on M2 to M6.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.029 ns, routed and extracted; top +0.013 ns after placement with ideal clocks, +0.010 ns after the clock tree, -0.045 ns after the global route stage (not yet on extracted wires, open) | partition: sign-off, run 27; top: runs 28 and 33 |
-| hold at FF | met | partition -0.0002 ns at one scan input (open); top +0.005 ns after the clock tree with 2,903 hold cells, +0.007 ns after the global route stage | sign-off, run 27; run 33 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.029 ns, routed and extracted; top -0.114 ns on extracted wires of a route that kept 5,933 violations (open) | sign-off, runs 27 and 33 |
+| hold at FF | met | partition -0.0002 ns at one scan input (open); top +0.001 ns on extracted wires; flat -0.0005 ns, the partition's miss | sign-off, runs 27 and 33; `make flat-timing` |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
@@ -30,12 +30,12 @@ on M2 to M6.
 | top size | at most 54,000 cells synthesized | 50,628 at flow synthesis (estimate 18,000) | run 26 |
 | partition outline | 52% utilization | 149.04 x 89.64 um | runs/ebu_partition_size.rst |
 | die | about 2:1, long side north | 454.152 x 194.40 um, 130 um top column | runs/ebu_top_route.rst |
-| DRC, LVS, antennas, routing | clean | partition clean; top global route without overflow or antenna violation (run 33), not yet detail routed (open; a first detailed route of run 28's stopped at 13,517 violations) | sign-off, run 27; runs 29 and 33 |
-| static IR drop | 0.75% partition, 2.25% top | partition 0.72%; top not run | sign-off, run 27 |
-| clock slew | 40 ps | partition: 7 clock-gate root pins at up to 108.6 ps against sign-off's 90 ps (open) | sign-off, run 27 |
-| data slew | 90 ps | partition met | sign-off, run 27 |
-| trunk layers | at least 95% on M5 and M6 | partition 93.2% (open) | `make check-trunk-ebu_partition`, run 27 |
-| SLVT share | at most 28% | partition 0.9% | `make check-vt-ebu_partition`, run 27 |
+| DRC, LVS, antennas, routing | clean | partition clean; top: the detailed route kept 5,933 violations after nine iterations, sign-off marks 11 DRC rules and 246 shorts (open) | sign-off, runs 27 and 33 |
+| static IR drop | 0.75% partition, 2.25% top | partition 0.72%; top not measured: its workload fails on the run 33 netlist (open) | sign-off, runs 27 and 33 |
+| clock slew | 40 ps | partition: 7 clock-gate root pins at up to 108.6 ps against sign-off's 90 ps (open); top: 4 register clock pins at up to 61.2 ps at TT (open) | sign-off, runs 27 and 33 |
+| data slew | 90 ps | partition met; top 547 pins over at SS, worst 0.273 ns (open) | sign-off, runs 27 and 33 |
+| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 93.2%, top 65.9% (open) | `make check-trunk-LEVEL`, runs 27 and 33 |
+| SLVT share | at most 28% | partition 0.9%, top 10.5% | `make check-vt-LEVEL`, runs 27 and 33 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 98.7% and 98.0% | `signoff run --only coverage` |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off, run 27 |
 | mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | `make ci` |
@@ -58,23 +58,23 @@ and on seven clock-gate root pins over the 90 ps slew limit; both are listed
 with their figures in `signoff/pending`, as is the trunk share (93.2%
 against 95%).
 
-The top is placed at +0.013 ns with ideal clocks on a 130 um column, with
-the tag and miss-payload SRAMs beside the central channel's mouth rather than
-across it (run 28). Its clock tree stage stitches the scan chains again by
-clock net (run 31), taps the clock gate of the fetch buffer's port registers
-one level higher in the tree, and lets hold repair use the kit's hold buffer
-HB4xp67 (run 33): the stage ends at +0.010 ns setup and +0.005 ns hold with
-2,903 hold cells, against 11,715 hold buffers in run 28. The global route
-stage then ends without overflow at -0.045 ns setup and +0.007 ns hold (run
-33); before these changes its last incremental route overflowed at the north
-edge, where the ``mem_`` ports' hold buffers were (runs 31 and 32). A first
-detailed route of run 28's global route was stopped after seven iterations at
-13,517 violations (run 29). The top's detailed route now stops after eight
-iterations and keeps its violations for sign-off to count
-(``flow/settings/ebu_top.route.tcl``), so that the first pass reaches GDS and
-sign-off; a clean route is open. The top still has no GDS, views or sign-off
-run, and flat timing has not been run on final databases
-(``runs/ebu_top_route.rst``, runs 29 to 33).
+The top has been taken through to GDS and a whole `signoff run` once (run
+33), as a first pass: its detailed route stops after nine iterations and
+keeps its violations (5,933) for sign-off to count
+(`flow/settings/ebu_top.route.tcl`). Before the route, its clock tree stage
+stitches the scan chains again by clock net, taps the clock gate of the fetch
+buffer's port registers higher in the tree and lets hold repair use the kit's
+hold buffer HB4xp67, and the global route stage ends without overflow.
+Sign-off passed 15 checks and failed equiv, rtl, gatesim, power, IR drop,
+routing, DRC, LVS, slack, electrical, clocks and levels, each listed in
+`signoff/pending`; structure and crossings failed only because the run read
+the configuration before the top's entries were added, and pass with them. The
+functional failures come from one fault of the scan restitch after the tree
+(a buffer with functional loads moved to a chain's new end, 14 registers),
+which is mended in `flow/scan_restitch.tcl` but not yet rebuilt into the top.
+The route's violations sit in the column's middle at the central channel's
+mouth, where the rows are 74% full against 53% in the rest of the column. The
+top's runs are recorded in `runs/ebu_top_route.rst` (runs 29 to 33).
 
 ## Layout of the repository
 
