@@ -462,7 +462,10 @@ The clock tree stage ran from run 28's placement outside make at four
 threads; the same stage with the committed scripts at eight threads gave the
 same metrics and a DEF that differs only in the orientation of five cells.
 The global route stage ran on the four-thread database at eight threads,
-outside make, and both databases were then put under ``build/`` for make.
+outside make, and both databases were then put under ``build/`` for make. The
+global route stage with the committed scripts on the eight-thread tree
+database (outside make) also ended without overflow, at setup -0.054 ns,
+hold -0.003 ns and 80,027 cells.
 
 .. list-table::
    :header-rows: 1
