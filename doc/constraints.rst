@@ -117,9 +117,19 @@ output.
      - 560
      - 0
    * - ``scan_in*``, ``scan_out*``
-     - ``clk``
+     - ``clk``; a ``scan_out`` whose chain ends on an ``hclk`` register,
+       ``hclk``
      - 40% of the period
      - 0
+
+A scan output is strobed against the clock of the register that ends its
+chain, found in the netlist as the SDC is read. One of the top's chains ends
+on the AHB read-data register, an ``hclk`` flop. Against ``clk`` its output
+counted as a crossing under the 1.25 ns bound between the two clocks, and
+sign-off read -2.91 ns at ``scan_out[1]`` in ``shift`` mode in run 33; against
+``hclk`` the same path on run 33's extracted wires has +5.76 ns in ``shift``
+(a check of the constraint outside sign-off, not a sign-off run). In ``shift``
+mode both clocks come from the tester.
 
 Partition ports
 ---------------

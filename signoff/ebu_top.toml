@@ -122,9 +122,3 @@ reason = "held by the AHB side from before the request rises until the acknowled
 scheme = "qualified"
 from = ["u_cfg.acknowledge_data", "u_cfg.acknowledge_refused"]
 reason = "held by the core from before the acknowledge rises until the request falls; the AHB side takes them only on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["cfg_hrdata"]
-to = ["scan_out"]
-reason = "a chain's last flop is the AHB read-data register, and its scan output carries that bit in func mode as well; scan_out is read only in shift mode, where both clocks are the tester's"

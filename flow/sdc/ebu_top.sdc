@@ -69,5 +69,21 @@ set_false_path -hold -from [get_ports {rst_n hrst_n}]
 set scan_budget [expr {0.4 * $clk_period}]
 set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# A scan output is strobed against the clock of the register that ends its chain. One chain ends on
+# the AHB read-data register, an hclk flop; against clk its output would count as a crossing under
+# the 1.25 ns bound above (run 33: -2.91 ns at scan_out[1] in shift mode), while in shift mode both
+# clocks are the tester's.
+set hclk_registers [dict create]
+foreach cell [all_registers -clock hclk] {
+    dict set hclk_registers [get_full_name $cell] 1
+}
+foreach port [get_ports {scan_out[*]}] {
+    set reference $core
+    foreach cell [get_fanin -to $port -flat -only_cells -startpoints_only] {
+        if {[dict exists $hclk_registers [get_full_name $cell]]} {
+            set reference $fabric
+        }
+    }
+    set_output_delay {*}$reference -max $scan_budget $port
+    set_output_delay {*}$reference -min 0 $port
+}
