@@ -5,9 +5,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pit
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
 
 # M7 straps are single tracks in the two free tracks of each reserved group, VDD and VSS side by side,
-# because any wider M7 shape would cover a track of the network on chip.
+# because any wider M7 shape would cover a track of the network on chip. pdngen ends a strap at its
+# outermost connection, and at the south edge that is the first M8 VSS strap, whose via array then
+# has its last cut 4 nm from the M7 strap's end against the 11 nm that V7.M7.EN.1 asks (17 markers
+# in run 33's sign-off, x 50 to 116 um, y 3.0 um). The M7 straps therefore run to the die's edges.
 set m7_first [expr {0.016 + 0.064 - $core_margin + $noc_track_period * 0.064 * ceil($core_margin / ($noc_track_period * 0.064))}]
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_strap_pitch -offset $m7_first
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_strap_pitch -offset $m7_first -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}

@@ -61,7 +61,7 @@ build/$(1)/2_1_floorplan.odb: build/$(1)/2_1_floorplan.sig | build/$(1)/1_synth.
 	$$(call flow_run,$(1),2_1_floorplan,openroad -no_init -exit flow/floorplan.tcl)
 
 build/$(1)/2_2_pdn.sig: build/$(1)/2_1_floorplan.sig FORCE
-	$$(call flow_sign,$$< flow/pdn.tcl,true)
+	$$(call flow_sign,$$< flow/pdn.tcl flow/pdn_$(1).tcl,true)
 
 build/$(1)/2_2_pdn.odb: build/$(1)/2_2_pdn.sig | build/$(1)/2_1_floorplan.odb
 	$$(call flow_run,$(1),2_2_pdn,openroad -no_init -exit flow/pdn.tcl)
