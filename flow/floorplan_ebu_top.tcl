@@ -96,6 +96,18 @@ foreach name $small index [lsearch -all [lrepeat [llength $small] x] x] {
     keep_out [expr {$stack_left - 2 * $macro_halo}] $bottom $stack_left [expr {$bottom + $height}]
 }
 
+# The channels between the partitions carry the top's wires to them. Soft blockages keep the global
+# placer out of them while legalization and repair still may put cells there, such as repeaters on
+# the channels' long wires. At a global placement density of 0.40 without them, the central
+# channel's 10 um bins filled to 60% to 100% (run 39).
+set channels [list \
+    [list $west_column [expr {$south_row + $part_height}] [expr {$east_column + $part_width}] $north_row] \
+    [list [expr {$west_column + $part_width}] $core_bottom $east_column $core_top]]
+foreach channel $channels {
+    lassign [lmap value $channel { expr {round($value * $dbu)} }] left bottom right top
+    [odb::dbBlockage_create $block $left $bottom $right $top] setSoft
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM

@@ -25,9 +25,16 @@ set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQ* SDFL*
 # Timing-driven placement of the top had not finished its first repair inside the placer after
 # 20 minutes, so the top is placed for wire length and repaired once afterwards.
 set place_timing_driven 0
-# Below the column's own fill, so that the densest logic spreads; 0.45 on the 108 um column put
-# cells in the central channel instead (run 21).
-set place_density 0.5
+# The global placement sees the column 33% full, and repair then adds a third to its cell area
+# along the long wires (run 28: 9,012 um2 at global placement, 11,665 um2 placed). At a density of
+# 0.5 the column's middle was 65% full after placement and 74% after the global route stage, and
+# in run 33's final layout the column's 10 um bins over 60% full held 5,663 of the router's 5,933
+# violations, bins at 45% to 50% the rest. At 0.40, with the channels kept clear by soft
+# blockages (flow/floorplan_ebu_top.tcl), 13 of the column's bins were over 60% after placement
+# against 53 (run 39), at a cost in setup: -0.047 ns after the tree against +0.010 ns at 0.5. A
+# trial at 0.45 left 28 bins over 60% and -0.009 ns after placement. 0.45 on the 108 um column of
+# run 21, without the blockages, put cells in the central channel.
+set place_density 0.40
 set asynchronous_inputs {rst_n hrst_n}
 set place_padding 1
 set macro_orientations {R0 MY MX}
