@@ -323,3 +323,40 @@ halves of its split root buffer, so the next step is to split below the root
 buffer or give the gate a stronger cell. The trunk share reads 93.2% of
 3,845.4 um (``make check-trunk-ebu_partition``), SLVT 0.9%
 (``make check-vt-ebu_partition``).
+
+Runs 35 and 36: two ECO attempts on run 27's routed database (not taken)
+-------------------------------------------------------------------------
+
+Both started from run 27's routed database (``5_2_route.odb``: setup -27.1
+ps, hold +3.6 ps, three clock drivers over 80 ps) with two changes to the ECO
+stage: a clock gate that drove a split root buffer alone was to get twice its
+drive (ICGx1 to ICGx2), and the hold target was raised above the 5 ps that
+had left -0.2 ps after the round's full detailed route. Neither result was
+taken; the stage and the partition's settings are as in run 27, and the
+partition's figures stay run 27's.
+
+- Run 35, hold target 12 ps: 889 endpoints were below it, and the hold repair
+  stopped at its limit of 2% new buffers (RSZ-0060, 617 buffers), which ends
+  the stage.
+- Run 35, hold target 8 ps: both gates went to ICGx2, the repair ended at
+  +7.6 ps setup and +8.0 ps hold on the old route's extraction with 325 hold
+  buffers, and 2,834 cells were new, resized or moved. The full detailed
+  route of all 28,652 nets ended clean in five iterations (60 minutes), but
+  the stage's own extraction then read setup -224.2 ps, hold -10.4 ps and two
+  clock drivers still over 80 ps. The setup path runs from ``part_id[1]``
+  through net ``_11616_``, which the new route drew at 216.7 um against 25.9
+  um in run 27 for the same ten loads (its driver had moved 0.54 um); the
+  hold path is a scan input in ``u_drain`` whose capture clock arrives 54 ps
+  after the launch clock.
+- Run 36, hold target 8 ps, only the changed nets routed again: unchanged
+  cells were locked through legalization, and the wires of the 330 nets of
+  the 339 new, resized or moved cells, and of nets whose pins changed, were
+  removed. The detailed router stopped with a segmentation fault in its first
+  iteration after ``checkConnectivity break, net cmd_weight[3]``, having
+  printed degenerate segments (``bp.y() >= ep.y()``) of the kept wires.
+
+The two open partition items (one scan input's hold by 0.2 ps and seven clock
+pins over 90 ps) therefore stand as in run 27. Both runs show that the round's
+full route can move a repaired net far from its estimate; a fix needs either a
+check of the new route's timing with a second round, or an incremental route
+that the router accepts.

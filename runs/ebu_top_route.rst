@@ -644,3 +644,175 @@ edge (-0.638 ns at ``scan_out[13]``), because ``tests/flat_timing.tcl`` read
 the SDC before marking the tree built, which it now does. The top's clock
 trunk is 65.9% on M6 and M7 for ``clk`` and 82.1% for ``hclk`` (at least
 95%); its SLVT share is 10.5% (at most 28%).
+
+Run 34: the clock tree with the mended scan restitch
+----------------------------------------------------
+
+Run 28's placement through the clock tree stage with the mended
+``flow/scan_restitch.tcl``, at eight threads: the same figures as run 33's
+tree (setup +0.010 ns, hold +0.005 ns, 2,903 hold cells). ``signoff run
+--only equiv`` on this database, through a copy of the configuration that
+names it, passed: the final netlist's comparison with the synthesized one
+holds for every register again (run 33's tree failed on 14).
+
+Run 37: the global route with fewer tracks in the column's middle (stopped)
+--------------------------------------------------------------------------
+
+The first idea for the column's middle was to take a further share of M2 to
+M5 away from the global router there (0.3 of the remaining M2 tracks and 0.4
+or 0.3 above, over x 52 to 92 um, y 72 to 128 um), so that wires passing
+through would go round it. On run 34's tree database the stage's first
+global route had not ended after 55 minutes (run 38's took 13), and the run
+was stopped. Counting run 33's routed wires inside x 60 to 84 um, y 84 to 116
+um, where most violations were, showed why the idea could not work:
+
+.. code-block:: text
+
+   nets with wire in the box      with a pin in the box  5,599   without  105
+   wire in the box, um            M2     M3     M4     M5     M6     M7
+     nets with a pin inside     9,731 14,852 13,015 11,048  8,168  4,416
+     nets without one              45     80     92    134    292    259
+
+Almost all of the wire there belongs to the cells there (61,230 um against
+903 um), so the demand is local and only fewer cells in that area can lower
+it. The regional adjustment was dropped; the placement density was changed
+instead (run 39).
+
+Run 38: run 34's tree routed, and its sign-off
+----------------------------------------------
+
+Run 34's tree database went through the committed global route, detailed
+route, ECO (no rounds for the top), final and GDS stages at eight threads,
+outside make in a folder of its own, with the scan outputs' reference clock
+of the SDC below already in place. The global route stage ended without
+overflow (first route 13 minutes), at setup -0.028 ns (TNS -0.24 ns), hold
++0.008 ns and 80,103 cells. The detailed route took the same course as run
+33's and kept its violations after the ninth iteration:
+
+.. code-block:: text
+
+   iteration    0       1       2       3       4      5      6      7      8
+   run 33   65,391  35,260  36,294  14,760  10,569  8,322  7,367  6,474  5,933
+   run 38   65,588  36,170  35,988  14,603  10,469  8,161  6,916  6,327  5,671
+
+   by layer   M2 1,991   M3 1,412   M4 1,392   M5 348   V3 215   V4 134   M6 93   V2 55
+   in 20 um squares: 2,963 in x 60-80, y 100-120 and 1,758 in x 60-80, y 80-100
+
+On extracted wires the final stage read setup -0.094 ns (TNS -28.7 ns) and
+hold -0.007 ns. ``signoff run`` on the final database and GDS, through a copy
+of ``signoff/ebu_top.toml`` that names them (37 minutes at 12 cores), passed
+15 checks. Equiv, rtl, gatesim and power, which run 33's restitch fault had
+failed, and structure found nothing wrong this time; they reported as failed
+only because their ``signoff/pending`` rows had nothing left under them, and
+those rows are removed. It failed or left open:
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS -0.0937 ns (957 endpoints, u_miss_queue.g_entry[20].my_bypass
+                      to u_miss_queue.issue_victim); output_setup/func/SS -0.0492 ns at scan_out[15]
+                      from u_part2/scan_out[3]; hold/func and shift/FF -0.0098 ns, idx_tvalid to
+                      head_valid, 8 endpoints
+   OPEN  electrical   slew SS 498 pins (worst wire9844/A 0.3042 ns), TT 181, FF 171, both modes
+   OPEN  clocks       slew TT 40.087 ps at u_miss_queue.entry[342]/CLK, 1 of 11,481 pins
+   OPEN  ir           VDD 5.82%, VSS 5.57% (at most 2.25%), worst at u_part2 (366.55, 47.14) um
+   OPEN  drc          10 rules in the column's middle and V7.M7.EN.1 at the south edge
+   OPEN  lvs          249 shorts; OPEN routing: 34 of 38 rule items
+   OPEN  crossings    the entry for the AHB read-data register's chain to scan_out no longer
+                      matches a crossing (below)
+   OPEN  levels       the partition's own report (run 27)
+   FAIL  record       figures moved from run 33's (below)
+
+The shift-mode miss of run 33 at ``scan_out[1]`` (-2.91 ns) is gone: a scan
+output is now timed against the clock of the register that ends its chain
+(chapter Constraints). With that, the chain's path to ``scan_out[1]`` is no
+longer a crossing, and its ``[[crossing]]`` entry was taken out of
+``signoff/ebu_top.toml``. The checks that failed only because their
+``signoff/pending`` rows had nothing left under them are off the list. A run
+of ``--only slack,power,exceptions,crossings,structure --record`` on the same
+database, with the entry taken out, found nothing wrong in crossings and
+structure (each reported only its stale pending row, read before the rows
+were removed) and wrote the moved figures into ``runs/signoff.csv``: setup
+slack -0.0937 ns, hold slack -0.0098 ns, 1,512 excepted endpoints and the
+top's power on the sustained workload, 268.5 mW (each partition counted at the
+54.5 mW of its own run).
+
+IR drop, measured for the first time now that the workload runs: the check
+feeds each partition's 54.5 mW at one point of its M6 supply pins, at the
+partition's centre, where the drop is largest (40.7 mV). The top's own cells
+see up to 26.2 mV on VDD (3.7%) and 19.2 mV on VSS (2.7%), beside the tag
+SRAMs at x 122 um, y 77 um, the SRAMs themselves up to 33.7 mV. Both exceed
+the 2.25% of the top grid's budget. The top's M7 straps are single tracks (32
+nm wide, in the two free tracks of each reserved group, 2.88 um apart), and
+all partition current passes through them from M8 to the partitions' M6
+pins; that grid needs more metal, which has not been designed yet.
+
+DRC: V7.M7.EN.1 (17 markers at y 3.0 um) comes from the grid: pdngen ends
+each M7 strap at its outermost connection, at the south edge the first M8
+VSS strap, so the via array's last cut sits 4 nm from the strap's end against
+the rule's 11 nm. ``flow/pdn_ebu_top.tcl`` now runs the M7 straps to the
+die's edges (``-extend_to_boundary``); a grid stage on the floorplan showed the
+straps from y 0 to 194.4 um around the same via arrays. The deck has not been
+run on a layout with it.
+
+The project's own checks on run 38: flat timing, setup -93.7 ps at the slow
+corner and hold -0.8 ps at the fast corner, from the top's partition reset
+register ``g_part_reset[2].u_late.rst_n`` (clock at 327.8 ps) into
+``u_part2/g_file[0].u_accumulator.write`` (410.3 ps); the top's clock trunk
+68.1% on M6 and M7 (clk, of 10,882.5 um) and 81.8% (hclk); SLVT 10.6%. The
+shift simulation of all 20 chains passed on run 34's tree.
+
+Run 39: the top placed at a lower density with the channels kept clear
+---------------------------------------------------------------------
+
+Since the route's trouble is local (run 37), the column's middle needs fewer
+cells. The global placement sees the column 33% full (9,012 um2 of cells on
+27,891 um2 of free rows), and repair adds about a third to the cell area
+after it, along the long wires (11,665 um2 placed in run 28). At a target
+density of 0.5 the placer packed the middle to that density, and repair and
+the later stages took it to 65% after placement and 74% after the global
+route stage. In run 33's final layout (fill left out), the column's 10 um
+bins at 60% to 80% of cell area held 2,609 of the router's 5,933 violations
+and those at 80% to 90% held 3,054; of the 88 bins below 60%, those at 45% to
+50% held 270 and the rest none.
+
+Placement trials from run 28's grid, measured in 10 um bins over the column
+(cell area over row area after the place stage):
+
+.. code-block:: text
+
+   placement                         bins >= 60%   x 40-100, y 60-140   rest   setup after place
+   run 28: density 0.50                  53             64.7%          46.9%      +0.011 ns
+   density 0.40                          13             53.1%          43.1%      -0.016 ns
+     (the central channel's bins filled to 60% to 100%)
+   density 0.40, soft channel blockages  13             52.4%          44.6%      -0.083 ns
+   the same, padding 2 sites in >60% bins 13            52.5%          44.6%      -0.082 ns
+   density 0.45, soft channel blockages  28             57.6%          44.8%      -0.009 ns
+
+(setup after place is the repair's last line, worst endpoint.) The soft
+blockages over the central and vertical channels keep the global placer out
+of them while legalization and repair may still use them; without them, a
+lower density fills the channels as in run 21. Padding the cells of the
+fullest bins (a trial of a placement step) moved little, since their
+neighbours are full too, and was dropped. Two other trials were stopped: an
+incremental global placement after repair placed the repair's 20,121 buffers
+from the core's centre and repair then added 21,279 more, and a global
+placement from the placed cells without its first step collapsed the
+placement before spreading it again and added 7,661 buffers.
+
+The flow now places the top at 0.40 with the soft blockages
+(``flow/settings/ebu_top.tcl``, ``flow/floorplan_ebu_top.tcl``). Run 39 is
+that flow from the floorplan, with the M7 grid change, at eight threads,
+outside make in a folder of its own on run 27's partition views:
+
+.. image:: ebu_top_place_run39.png
+   :alt: placement density of run 39, the column evenly filled and the channels nearly empty
+
+- place: setup -0.077 ns (TNS -18.0 ns), hold -0.018 ns, 72,980 cells, 11,185
+  um2; the same bins as the trial above.
+- clock tree: setup -0.047 ns (TNS -1.52 ns) after its repair, from -0.267
+  ns at its start (run 34: -0.163 ns to +0.010 ns), hold +0.006 ns, 79,011
+  cells, 12,301 um2, SLVT 13.0%. The worst paths end at clock-gate enables
+  (``_86039_/ENA`` and others): a gate's clock arrives earlier than its
+  registers', and the enable logic is now spread wider.
+- global route: the first route ended without overflow, with 32.2% of the
+  resources used against run 38's 29.1%.

@@ -397,3 +397,83 @@ paths.
      - 5,933 (router)
      - 12,504 (79.1%)
      - ``ebu_top_route.rst``
+   * - 34
+     - top, run 28's placement, the clock tree stage with the mended scan restitch
+     - clock tree (equiv passes on it)
+     - +0.010
+     - 0
+     - +0.005
+     - 0.098 (placement)
+     - not routed
+     - 12,110 (78.6%)
+     - ``ebu_top_route.rst``
+   * - 35
+     - partition, ECO from run 27's route with stronger clock gates and a hold target of 12, then 8 ps (not taken)
+     - ECO (12 ps: stopped at the buffer limit; 8 ps: routed clean, timing read after the route)
+     - -0.224
+     - not read
+     - -0.010
+     - not read
+     - 0 (router)
+     - not read
+     - ``ebu_partition_route.rst``
+   * - 36
+     - partition, the same ECO routing only the changed nets (not taken)
+     - ECO, router stopped with a segmentation fault
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - ``ebu_partition_route.rst``
+   * - 37
+     - top, run 34's tree, global route with fewer M2 to M5 tracks in the column's middle (stopped)
+     - global route, stopped in its first route after 55 minutes
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 12,110 (78.6%)
+     - ``ebu_top_route.rst``
+   * - 38
+     - top, run 34's tree through the global route stage
+     - global route
+     - -0.028
+     - -0.24
+     - +0.008
+     - 0
+     - not routed
+     - 12,508 (79.1%)
+     - ``ebu_top_route.rst``
+   * - 38
+     - the same; detailed route stopped after nine iterations, and the final stage
+     - final (GDS, sign-off run; the route keeps its violations)
+     - -0.094
+     - -28.7
+     - -0.007
+     - 0
+     - 5,671 (router)
+     - 12,508 (79.1%)
+     - ``ebu_top_route.rst``
+   * - 39
+     - top from the floorplan, global placement at a density of 0.40 with soft blockages over the channels
+     - place
+     - -0.077
+     - -18.0
+     - -0.018
+     - 0.100
+     - not routed
+     - 11,185 (77.5%)
+     - ``ebu_top_route.rst``
+   * - 39
+     - the same; after the clock tree
+     - clock tree
+     - -0.047
+     - -1.52
+     - +0.006
+     - 0.100 (placement)
+     - not routed
+     - 12,301 (78.8%)
+     - ``ebu_top_route.rst``

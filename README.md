@@ -21,8 +21,8 @@ on M2 to M6.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.029 ns, routed and extracted; top -0.114 ns on extracted wires of a route that kept 5,933 violations (open) | sign-off, runs 27 and 33 |
-| hold at FF | met | partition -0.0002 ns at one scan input (open); top +0.001 ns on extracted wires; flat -0.0005 ns, the partition's miss | sign-off, runs 27 and 33; `make flat-timing` |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.029 ns, routed and extracted; top -0.094 ns on extracted wires of a route that kept 5,671 violations (open) | sign-off, runs 27 and 38 |
+| hold at FF | met | partition -0.0002 ns at one scan input (open); top -0.0098 ns at idx_tvalid (open); flat -0.8 ps from a top reset register into a partition (open) | sign-off, runs 27 and 38; `make flat-timing` on run 38 |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
@@ -30,12 +30,12 @@ on M2 to M6.
 | top size | at most 54,000 cells synthesized | 50,628 at flow synthesis (estimate 18,000) | run 26 |
 | partition outline | 52% utilization | 149.04 x 89.64 um | runs/ebu_partition_size.rst |
 | die | about 2:1, long side north | 454.152 x 194.40 um, 130 um top column | runs/ebu_top_route.rst |
-| DRC, LVS, antennas, routing | clean | partition clean; top: the detailed route kept 5,933 violations after nine iterations, sign-off marks 11 DRC rules and 246 shorts (open) | sign-off, runs 27 and 33 |
-| static IR drop | 0.75% partition, 2.25% top | partition 0.72%; top not measured: its workload fails on the run 33 netlist (open) | sign-off, runs 27 and 33 |
-| clock slew | 40 ps | partition: 7 clock-gate root pins at up to 108.6 ps against sign-off's 90 ps (open); top: 4 register clock pins at up to 61.2 ps at TT (open) | sign-off, runs 27 and 33 |
-| data slew | 90 ps | partition met; top 547 pins over at SS, worst 0.273 ns (open) | sign-off, runs 27 and 33 |
-| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 93.2%, top 65.9% (open) | `make check-trunk-LEVEL`, runs 27 and 33 |
-| SLVT share | at most 28% | partition 0.9%, top 10.5% | `make check-vt-LEVEL`, runs 27 and 33 |
+| DRC, LVS, antennas, routing | clean | partition clean; top: the detailed route kept 5,671 violations after nine iterations, sign-off marks 10 DRC rules and 249 shorts (open) | sign-off, runs 27 and 38 |
+| static IR drop | 0.75% partition, 2.25% top | partition 0.72%; top 5.82% VDD and 5.57% VSS at a partition's centre, 3.7% at the top's own cells (open) | sign-off, runs 27 and 38 |
+| clock slew | 40 ps | partition: 7 clock-gate root pins at up to 108.6 ps against sign-off's 90 ps (open); top: one register clock pin at 40.087 ps at TT (open) | sign-off, runs 27 and 38 |
+| data slew | 90 ps | partition met; top 498 pins over at SS, worst 0.304 ns (open) | sign-off, runs 27 and 38 |
+| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 93.2%, top 68.1% (open) | `make check-trunk-LEVEL`, runs 27 and 38 |
+| SLVT share | at most 28% | partition 0.9%, top 10.6% | `make check-vt-LEVEL`, runs 27 and 38 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 98.7% and 98.0% | `signoff run --only coverage` |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off, run 27 |
 | mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | `make ci` |
@@ -58,23 +58,31 @@ and on seven clock-gate root pins over the 90 ps slew limit; both are listed
 with their figures in `signoff/pending`, as is the trunk share (93.2%
 against 95%).
 
-The top has been taken through to GDS and a whole `signoff run` once (run
-33), as a first pass: its detailed route stops after nine iterations and
-keeps its violations (5,933) for sign-off to count
-(`flow/settings/ebu_top.route.tcl`). Before the route, its clock tree stage
-stitches the scan chains again by clock net, taps the clock gate of the fetch
-buffer's port registers higher in the tree and lets hold repair use the kit's
-hold buffer HB4xp67, and the global route stage ends without overflow.
-Sign-off passed 15 checks and failed equiv, rtl, gatesim, power, IR drop,
-routing, DRC, LVS, slack, electrical, clocks and levels, each listed in
-`signoff/pending`; structure and crossings failed only because the run read
-the configuration before the top's entries were added, and pass with them. The
-functional failures come from one fault of the scan restitch after the tree
-(a buffer with functional loads moved to a chain's new end, 14 registers),
-which is mended in `flow/scan_restitch.tcl` but not yet rebuilt into the top.
-The route's violations sit in the column's middle at the central channel's
-mouth, where the rows are 74% full against 53% in the rest of the column. The
-top's runs are recorded in `runs/ebu_top_route.rst` (runs 29 to 33).
+The top has been taken through to GDS and a whole `signoff run` twice (runs
+33 and 38), as first passes: its detailed route stops after nine iterations
+and keeps its violations for sign-off to count
+(`flow/settings/ebu_top.route.tcl`). In run 38, from a clock tree built with
+the mended scan restitch, 15 checks pass; equiv, rtl, gatesim, power and
+structure found nothing wrong and failed only because their rows in
+`signoff/pending` had nothing left under them (the rows are now removed), and
+crossings passes once its stale entry was taken out (`--only` run). It leaves
+open slack (setup
+-0.094 ns, hold -0.0098 ns), electrical (498 slow pins), clocks (one pin at
+40.087 ps), IR drop (5.8%), routing, DRC and LVS (5,671 router violations,
+249 shorts) and levels, each listed in `signoff/pending`.
+
+The route's violations sit in the column's middle, where the rows were 74%
+full. Counting the routed wires there shows that nearly all of it belongs to
+the cells there, so the flow now places the top at a density of 0.40 with
+soft blockages over the channels between the partitions: 13 of the column's
+10 um bins are over 60% after placement against 53, at a cost in setup (-0.047
+ns after the tree against +0.010 ns). That placement (run 39) has not been
+routed yet. The top's grid needs more metal above the partitions: its M7
+straps are single tracks, and IR drop is 3.7% at the top's own cells against
+2.25%. The partition's two open items (0.2 ps of hold, seven clock pins over
+90 ps) survived two ECO attempts (runs 35 and 36), whose routes could not be
+used. The runs are recorded in `runs/ebu_top_route.rst` (runs 29 to 39) and
+`runs/ebu_partition_route.rst`.
 
 ## Layout of the repository
 
