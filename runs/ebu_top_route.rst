@@ -814,5 +814,19 @@ outside make in a folder of its own on run 27's partition views:
   cells, 12,301 um2, SLVT 13.0%. The worst paths end at clock-gate enables
   (``_86039_/ENA`` and others): a gate's clock arrives earlier than its
   registers', and the enable logic is now spread wider.
-- global route: the first route ended without overflow, with 32.2% of the
-  resources used against run 38's 29.1%.
+- global route (84 minutes): overflow 0, setup -0.020 ns (TNS -0.12 ns) and
+  hold +0.004 ns after the stage's repairs, 81,654 cells, 12,686 um2, SLVT
+  13.2%; 32.3% of the routing resources used against run 38's 29.7%.
+
+The stages after placement added 13% to the cell area (11,185 to 12,686
+um2), more than in run 38 (7%), and much of it where the logic is densest:
+
+.. code-block:: text
+
+   after the global route stage    10 um bins of the column over 60%   over 70%   x 40-100, y 60-140
+   run 38 (density 0.50)                        102                    52             74.3%
+   run 39 (density 0.40)                         52                    12             60.8%
+
+Run 39 has not been detail routed. Whether the middle is now sparse enough
+for the router, and how much of the tree and route stages' growth can be
+kept out of it, is the next run's question.

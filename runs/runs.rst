@@ -477,3 +477,13 @@ paths.
      - not routed
      - 12,301 (78.8%)
      - ``ebu_top_route.rst``
+   * - 39
+     - the same; after the global route stage
+     - global route
+     - -0.020
+     - -0.12
+     - +0.004
+     - 0
+     - not routed
+     - 12,686 (79.3%)
+     - ``ebu_top_route.rst``

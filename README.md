@@ -76,8 +76,9 @@ full. Counting the routed wires there shows that nearly all of it belongs to
 the cells there, so the flow now places the top at a density of 0.40 with
 soft blockages over the channels between the partitions: 13 of the column's
 10 um bins are over 60% after placement against 53, at a cost in setup (-0.047
-ns after the tree against +0.010 ns). That placement (run 39) has not been
-routed yet. The top's grid needs more metal above the partitions: its M7
+ns after the tree against +0.010 ns). That placement (run 39) reached the
+end of the global route stage without overflow at setup -0.020 ns, with 52
+bins over 60% against 102; it has not been detail routed yet. The top's grid needs more metal above the partitions: its M7
 straps are single tracks, and IR drop is 3.7% at the top's own cells against
 2.25%. The partition's two open items (0.2 ps of hold, seven clock pins over
 90 ps) survived two ECO attempts (runs 35 and 36), whose routes could not be
