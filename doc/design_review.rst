@@ -153,8 +153,9 @@ those of ``signoff run --only bench`` on the committed RTL.
        with the sustained workload, static drop 0.72% against 0.75%. Passes.
        At the top, ``signoff run`` on run 38 (routed, with the route's
        violations kept) read 5.82% on VDD and 5.57% on VSS against 2.25%,
-       worst at a partition's centre, where the check feeds the partition's
-       54.5 mW at one point, and 3.7% at the top's own cells. Fails; the top
+       worst at a partition's centre, where the check's reports show the
+       partition's 54.5 mW taken at one point, and 3.7% at the top's own
+       cells. Fails; the top
        grid above the partitions (single-track M7 straps) needs more metal.
    * - DR-15
      - Sign-off judges the 40 ps clock slew at the typical corner only, where

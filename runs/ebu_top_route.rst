@@ -736,9 +736,14 @@ slack -0.0937 ns, hold slack -0.0098 ns, 1,512 excepted endpoints and the
 top's power on the sustained workload, 268.5 mW (each partition counted at the
 54.5 mW of its own run).
 
-IR drop, measured for the first time now that the workload runs: the check
-feeds each partition's 54.5 mW at one point of its M6 supply pins, at the
-partition's centre, where the drop is largest (40.7 mV). The top's own cells
+IR drop, measured for the first time now that the workload runs, is largest
+at the partitions' centres (40.7 mV at ``u_part2``). The check's voltage
+report gives each partition one supply terminal there, and its current report
+shows the largest currents inside the partition's outline next to that point
+(3.7 mA in one M6 piece at x 366.55 um); read so, it feeds each partition's
+54.5 mW at one point of its M6 pins rather than over some 830 crossings of its
+16 M6 stripes with the top's M7 straps. This reading of the reports has not
+been confirmed otherwise. The top's own cells
 see up to 26.2 mV on VDD (3.7%) and 19.2 mV on VSS (2.7%), beside the tag
 SRAMs at x 122 um, y 77 um, the SRAMs themselves up to 33.7 mV. Both exceed
 the 2.25% of the top grid's budget. The top's M7 straps are single tracks (32
