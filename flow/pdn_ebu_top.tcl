@@ -11,8 +11,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pi
 # in run 33's sign-off, x 50 to 116 um, y 3.0 um). The M7 straps therefore run to the die's edges.
 set m7_first [expr {0.016 + 0.064 - $core_margin + $noc_track_period * 0.064 * ceil($core_margin / ($noc_track_period * 0.064))}]
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_strap_pitch -offset $m7_first -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
+# M8 and M9 carry only the supplies. Straps under 1.0 um wide need 0.5 um to their neighbour on a long
+# parallel run, wider ones 1.0 um (the technology LEF's M8 and M9 spacing tables; the 1.6 um straps 0.4 um
+# apart that stood here until run 39 broke that rule). Narrow straps at a short pitch also shorten the
+# single-track M7 straps' way up: every M7 strap meets an M8 strap of its net every 3.0 um, not 10.8.
+add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $upper_strap_spacing -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -76,7 +76,10 @@ set route_repair_margin 20
 # leave detailed routing its margin on M2 and M3, where the cells' pins are.
 set layer_adjustments {M2 0.3 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set m7_strap_pitch 2.88
-set upper_strap_pitch 10.8
+# M8 and M9 straps: 0.96 um wide, 0.5 um between VDD and VSS, a pair every 3.0 um (flow/pdn_ebu_top.tcl)
+set upper_strap_width 0.96
+set upper_strap_spacing 0.5
+set upper_strap_pitch 3.0
 
 # finishing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
