@@ -83,7 +83,21 @@ flat-timing-dry-run: build/ebu_top/3_place.odb build/ebu_partition/3_place.odb b
 	  FLAT_PARTITION_NETLIST=$(FLAT_DRY)/ebu_partition.v FLAT_PARTITION_SPEF=$(FLAT_DRY)/ebu_partition.spef \
 	  sta -no_init -threads $(CHECK_THREADS) -exit tests/flat_timing.tcl)
 
-CHECK_TARGETS := $(foreach level,$(FLOW_LEVELS),scan-sim-$(level) check-vt-$(level) check-trunk-$(level)) reset-sim flat-timing
+# The top's static drop with each partition's power drawn evenly at its supply landings
+# (tests/ir_spread.tcl), standing in for sign-off's ir check at the top (signoff/pending). It reads the
+# instance powers and the partition's power of the last whole sign-off run of each level.
+IR_POWER_TSV ?= build/signoff/ebu_top/power/instances.tsv
+IR_PARTITION_REPORT ?= build/signoff/ebu_partition/report.json
+ir_partition_mw = $$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(IR_PARTITION_REPORT))
+
+.PHONY: check-ir-ebu_top
+check-ir-ebu_top:
+	$(if $(or $(CHECK_DB),$(call check_routed,ebu_top)),,$(call check_missing,ir,routed,ebu_top))
+	$(call check_run,check-ir-ebu_top,CHECK_DB=$(or $(CHECK_DB),$(call check_routed,ebu_top)) \
+	  POWER_TSV=$(IR_POWER_TSV) PARTITION_MW=$(ir_partition_mw) SOURCES_TOML=signoff/ebu_top.power.toml \
+	  CHECK_OUT=$(CHECK_DIR)/ir_spread openroad -no_init -threads $(CHECK_THREADS) -exit tests/ir_spread.tcl)
+
+CHECK_TARGETS := $(foreach level,$(FLOW_LEVELS),scan-sim-$(level) check-vt-$(level) check-trunk-$(level)) check-ir-ebu_top reset-sim flat-timing
 
 # every check runs, and the aggregate fails if any did
 checks:
