@@ -195,4 +195,6 @@ eco_timing
 puts [format "eco: after %d rounds, setup %.1f ps, hold %.1f ps, %d clock drivers over %.0f ps" $rounds \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
     [dict size [eco_slow_clock_drivers]] $eco_clock_slew]
+
+source flow/eco_swap.tcl
 file delete $build/5_3_eco_extracted.spef

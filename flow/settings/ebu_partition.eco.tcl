@@ -6,3 +6,9 @@ set eco_setup_target 5
 set eco_hold_target 5
 # clock buffers whose loads see an edge slower than this, in ps at any corner, are split in two
 set eco_clock_slew 80
+# in-place threshold-voltage swaps on the last extraction (flow/eco_swap.tcl): a launching register
+# moves to a slower threshold while a hold endpoint is under this target, in ps, and keeps at least
+# eco_swap_setup_keep ps of setup on its outputs before the swap; at most eco_swap_limit registers move
+set eco_swap_hold_target 2
+set eco_swap_setup_keep 50
+set eco_swap_limit 100

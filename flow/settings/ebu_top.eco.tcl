@@ -7,3 +7,7 @@ set eco_setup_target 5
 set eco_hold_target 5
 # clock buffers whose loads see an edge slower than this, in ps at any corner, are split in two
 set eco_clock_slew 80
+# in-place threshold-voltage swaps on the last extraction (flow/eco_swap.tcl), as for the partition
+set eco_swap_hold_target 2
+set eco_swap_setup_keep 50
+set eco_swap_limit 100
