@@ -35,28 +35,51 @@ proc route_incremental {} {
 }
 
 # Leaf clock nets that reach registers in the channels between SRAM pairs can detour, and their
-# clock pins then break the grade's transition limit. Each gets a buffer beside its registers.
+# clock pins then break the grade's transition limit. The slow pins of each such net are split by
+# halving along their longer spread until a group has at most clock_leaf_group pins (a level that
+# does not set it keeps them in one group), and each group gets a buffer at its centre. One buffer
+# for all slow pins of a net left up to 17 pins on a BUFx8 spread over the top's column in run 39,
+# and 101 register clock pins over 40 ps at TT after the detailed route.
+proc clock_pin_groups {pins} {
+    if {![info exists ::clock_leaf_group] || $::clock_leaf_group < 1 || [llength $pins] <= $::clock_leaf_group} {
+        return [list $pins]
+    }
+    set xs [lsort -real [lmap pin $pins { lindex $pin 1 }]]
+    set ys [lsort -real [lmap pin $pins { lindex $pin 2 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clock_pin_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+        [clock_pin_groups [lrange $sorted $half end]]]
+}
+
 proc repair_clock_leaves {} {
     set slow_pins {}
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach pin [all_registers -clock_pins] {
         if {[get_property $pin slew_max] > $::clock_slew_target} {
-            dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
-        }
-    }
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    dict for {net pins} $slow_pins {
-        set x 0.0
-        set y 0.0
-        foreach pin $pins {
             set box [[sta::sta_to_db_pin $pin] getBBox]
-            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
-            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
+            dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] \
+                [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
         }
-        set name clkbuf_repair_[incr ::clock_repairs]
-        insert_buffer -buffer_cell $::clock_leaf_buffer -net [get_nets $net] -load_pins $pins -location [list $x $y] \
-            -buffer_name $name -net_name clknet_repair_$::clock_repairs
     }
-    puts "grt: [dict size $slow_pins] leaf clock nets given a buffer beside their registers"
+    set buffers 0
+    dict for {net pins} $slow_pins {
+        foreach group [clock_pin_groups $pins] {
+            set x 0.0
+            set y 0.0
+            foreach pin $group {
+                set x [expr {$x + [lindex $pin 1] / [llength $group]}]
+                set y [expr {$y + [lindex $pin 2] / [llength $group]}]
+            }
+            set name clkbuf_repair_[incr ::clock_repairs]
+            insert_buffer -buffer_cell $::clock_leaf_buffer -net [get_nets $net] \
+                -load_pins [lmap pin $group { lindex $pin 0 }] -location [list $x $y] \
+                -buffer_name $name -net_name clknet_repair_$::clock_repairs
+            incr buffers
+        }
+    }
+    puts "grt: [dict size $slow_pins] leaf clock nets given $buffers buffers beside their registers"
 }
 set clock_repairs 0
 

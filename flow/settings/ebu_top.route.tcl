@@ -6,5 +6,10 @@
 # with the violations left, so that sign-off's DRC and LVS count them and the rest of sign-off can
 # run on extracted wires (run 33: 5,933 violations). The route is not clean while this stands;
 # signoff/pending lists its count.
-set route_end_iteration 8
+#
+# At density 0.40 (run 39) the same nine iterations went from 46,066 violations to 227, all but one
+# of them in the column's middle (x 60 to 80 um, y 80 to 120 um), and iterations 7 and 8 both ended
+# at 227. The router now runs on to its iteration 24, the 25th, since its schedule changes the
+# rip-up and marker costs in the later iterations; whatever is left is kept for sign-off to count.
+set route_end_iteration 24
 set route_keep_violations 1

@@ -65,6 +65,8 @@ set cts_delay_step 30
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_slew_target 36
+# at most this many slow register clock pins share one repair buffer after the global route (flow/grt.tcl)
+set clock_leaf_group 8
 set setup_margin 10
 set hold_margin 8
 set hold_delay_cell HB4xp67_ASAP7_75t_L
