@@ -23,5 +23,78 @@ grid stage, and the floorplan check confirms on the database that every third
 track is obstructed and that no supply shape lies on one.
 
 Not checked yet: the V6 and V8 cut pitches (0.078 and 0.114 um) are taken from
-the sign-off notes and are judged only by the DRC of a routed database, and the
-static drop of this grid has not been analysed.
+the sign-off notes and are judged only by the DRC of a routed database.
+
+Static drop and the M8 and M9 straps
+------------------------------------
+
+Sign-off's ir check read 5.82% on VDD and 5.57% on VSS on run 38 against the
+specification's 2.25% for the top grid. To find where the drop is, the same
+solver (OpenROAD's ``analyze_power_grid``) was run on run 38's final database
+with sign-off's instance powers (its ``power/instances.tsv``), its feed points
+and its sheet resistances, from a scratch script kept outside the repository,
+with one layer group at a time made nearly lossless (resistance times 0.001).
+Worst static drop on VDD:
+
+.. code-block:: text
+
+   run 38's database                       partitions at 54.5 mW each   partitions without power
+   as sign-off reads it                      40.7 mV (5.82%)               17.6 mV (2.51%)
+   M6 and its vias lossless                  11.6 mV
+   M6 alone lossless                         12.4 mV
+   M7 and V6, V7 lossless                    22.4 mV                        8.0 mV
+   M8, M9, V8 lossless (V7 as well)          16.5 mV (11.2 mV)             10.8 mV
+   M1, M2, V1 to V4 lossless (and M5)        39.8 mV (with M5)             10.6 mV
+
+Two things follow. First, the solver draws a hardened block's current at the
+middle of each of its supply pin shapes, which are tied together through the
+instance; a partition's pins are 16 M6 straps per rail, each across the whole
+149 um width, so all 54.5 mW of it runs along M6 to the straps' middles, and
+M6 alone takes 28 mV of the 40.7. A partition draws its current through every
+V6 landing of its straps; with the pins cut into 2.88 um pieces (one per M7
+strap pair) in a run-time copy, the same database reads 20.7 mV. Second, even
+without the partitions the top's own worst point, the tag SRAMs at x 122 um,
+reads 2.5%, and most of it is in the single-track M7 straps (32 nm wide, 12.5
+ohm per um) and in the way up from them to M8, which met each M7 strap only
+every 10.8 um.
+
+The 1.6 um M8 and M9 straps with 0.4 um between VDD and VSS also broke the
+technology LEF's spacing table, which asks 1.0 um beside a strap of 1.0 um or
+more over a parallel run of 1.8 um, and its maximum M8 width of 2.0 um leaves
+no room to widen them. The grid now draws M8 and M9 straps 0.96 um wide, 0.5
+um apart (the table's spacing for 0.5 to 1.0 um), a pair every 3.0 um
+(``flow/pdn_ebu_top.tcl``, ``flow/settings/ebu_top.tcl``): about twice the
+metal per rail, and an M8 strap of its rail within 1.5 um of every point of
+an M7 strap. The feed points were generated again from the new grid (205 on
+VDD and 220 on VSS, as each 10 um pad now covers three or four straps).
+
+The new grid drawn by ``pdngen`` on run 38's routed database (which drew fewer
+M9 straps there than on a fresh floorplan, for example VDD straps at x 8.8,
+20.8 and 29.8 um below x = 30 um) read, with the same scratch script:
+
+.. code-block:: text
+
+   run 38 with the new M8 and M9                VDD                 VSS
+   as sign-off reads it                     22.5 mV (3.22%)     18.2 mV (2.60%)
+   partitions without power                 10.2 mV (1.46%)      9.4 mV (1.34%)
+   partition pins cut into 2.88 um pieces   11.1 mV (1.59%)     10.3 mV (1.47%)
+   M7 straps at half the pitch as well      19.6 mV (2.80%)
+
+The M7 pitch stays as it is, since M7 carries the top's trunks and long
+wires. Under sign-off's reading of the partitions' pins the top cannot reach
+2.25% with M7 kept to single tracks; ``signoff/pending`` lists the item with a
+``tool:`` reason, and ``tests/ir_spread.tcl`` (``make check-ir-ebu_top``)
+stands in for it: it takes each partition's power off the partition and draws
+it in equal parts at every V6 via array that joins one of the partition's M6
+pins to a top M7 strap (816 per rail and partition), through a load cell made
+for the run, with the top's own cells and SRAMs as they are, the feed points of
+``signoff/ebu_top.power.toml`` and the sheet resistances of the platform's
+``setRC.tcl``. On run 38 it fails, as it should on the old grid:
+
+.. code-block:: text
+
+   check_ir: FAIL VSS: worst static drop 18.25 mV (2.61% of 0.70 V) at u_tag_pipe.g_way\[0\].u_tags.u_macro (122.0110, 72.3360 um), limit 2.25%
+   check_ir: FAIL VDD: worst static drop 22.10 mV (3.16% of 0.70 V) at u_tag_pipe.g_way\[0\].u_tags.u_macro (122.0110, 72.7200 um), limit 2.25%
+
+The worst point is then the tag SRAMs, whose own supply pins (M4 stripes
+across each macro) the solver also takes at their middles.
