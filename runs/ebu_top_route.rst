@@ -832,6 +832,52 @@ um2), more than in run 38 (7%), and much of it where the logic is densest:
    run 38 (density 0.50)                        102                    52             74.3%
    run 39 (density 0.40)                         52                    12             60.8%
 
-Run 39 has not been detail routed. Whether the middle is now sparse enough
-for the router, and how much of the tree and route stages' growth can be
-kept out of it, is the next run's question.
+Run 39's detailed route (``flow/route.tcl`` on the global route stage's
+database, same folder, eight threads, 76 minutes, peak 28.4 GB) ended with its
+iteration 8 as the level's settings then asked:
+
+.. code-block:: text
+
+   iteration        0       1       2      3     4     5     6     7     8
+   run 38      65,588  36,170  35,988  14,603   ...                        5,671
+   run 39      46,066  16,205  14,120   1,783   645   387   261   227   227
+
+All but one of the 227 are in x 60 to 80 um, y 80 to 120 um, the same place as
+before (108 end-of-line keep-out, 44 shorts, 26 end-of-line spacing, 25 metal
+spacing, 23 cut spacing, one cut short; 85 on M2, 55 on M3, 51 on M4). The ECO
+stage passed the database through (its own extraction: setup -64.2 ps, hold
+-6.7 ps, three clock drivers over 80 ps), and the final stage read -0.064 ns
+(TNS -8.8 ns), hold -0.007 ns, 81,654 cells, 12,686 um2.
+
+.. image:: ebu_top_route_run39.png
+   :alt: run 39 after routing, the top column dense with wires on the west, the partitions to the east
+
+``signoff run`` on it (a configuration in the build folder that names run 39's
+files and the feed points of the old grid; 31 minutes at 12 jobs): 21 checks
+pass. Against run 38:
+
+.. code-block:: text
+
+                                   run 38                          run 39
+   routing (router's markers)      5,671 kept, 34 rule items       231, all but one in x 62 to 71 um, y 90 to 116 um
+   drc                             10 rules in 184 of 920 windows  23 markers, 5 rules (M4.S.2 14, M5.S.2 4,
+                                   and V7.M7.EN.1 17               M4.AUX.3 2, V4.S 2, V5.S 1), none at the edge
+   lvs                             249 shorts                      25 shorts
+   setup (func, SS)                -0.094 ns, 957 endpoints        -0.064 ns, 453 endpoints
+                                                                   (u_dispatch.error_slot[0] to a tag SRAM's addr_in[5])
+   output setup                    -0.049 ns at scan_out[15]       -0.053 ns at scan_out[5] from u_part0/scan_out[1]
+   hold                            -0.0098 ns (FF)                 -0.0126 ns (SS), 2 endpoints, idx_tdata[21]
+   data slew over 90 ps (SS)       498 pins, worst 0.304 ns        172 pins, worst 0.1115 ns (a clock gate's root)
+   clock pins over 40 ps (TT)      1, 40.087 ps                    101, 67.1 ps (l3_entry[3])
+   static drop (old grid)          5.82% / 5.57%                   5.82% / 5.57%
+   power                           268.5 mW                        268.3 mW
+
+The clock pins over 40 ps are the loads of the route stage's leaf repair
+buffers (99 in run 39 against 49 in run 38): a BUFx8 placed at the centre of
+all the slow pins of a net, up to 17 of them spread over the column. The
+route stage now splits a net's slow pins into groups of at most eight, each
+with its own buffer (``repair_clock_leaves`` in ``flow/grt.tcl``), and the
+detailed route runs to its iteration 24. Run 40 is run 39's flow with those two
+changes and the new M8 and M9 grid (``ebu_top_grid.rst``): its placement and
+clock tree are identical to run 39's (same metrics), since the grid above M7
+does not enter them.

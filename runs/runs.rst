@@ -487,3 +487,13 @@ paths.
      - not routed
      - 12,686 (79.3%)
      - ``ebu_top_route.rst``
+   * - 39
+     - the same; detailed route stopped after nine iterations, the final stage and a whole sign-off run (old grid)
+     - final
+     - -0.064
+     - -8.8
+     - -0.007
+     - 0
+     - 227 (router), 23 DRC markers, 25 shorts
+     - 12,686 (79.3%)
+     - ``ebu_top_route.rst``
