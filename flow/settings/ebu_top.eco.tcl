@@ -9,5 +9,5 @@ set eco_hold_target 5
 set eco_clock_slew 80
 # in-place threshold-voltage swaps on the last extraction (flow/eco_swap.tcl), as for the partition
 set eco_swap_hold_target 2
-set eco_swap_setup_keep 50
+set eco_swap_setup_keep 80
 set eco_swap_limit 100
