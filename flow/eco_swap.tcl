@@ -1,11 +1,12 @@
 # In-place threshold-voltage swaps, sourced by flow/eco.tcl on its last extraction, with the level's
-# eco settings (eco_clock_slew, eco_swap_hold_target, eco_swap_setup_keep, eco_swap_limit) read.
+# eco settings (eco_clock_slew, eco_data_slew, eco_swap_hold_target, eco_swap_setup_keep, eco_swap_limit) read.
 # In-place threshold-voltage swaps on the last extraction. The kit draws each cell alike at its three
 # threshold voltages: the LEFs differ only in the implant layers of the obstruction, so a swap keeps
 # every pin and needs no routing. Each swap is checked against the cell's LEF before it is made.
 # The timer is told to time everything again after each swap: without it, after a swap that found
 # paths before, its worst slack read -1264 ps against its own path report's +24.7 ps (partition, run 27).
-# - A clock net whose loads see an edge slower than eco_clock_slew gets a faster driver (R, L, SL).
+# - A clock net whose loads see an edge slower than eco_clock_slew gets a faster driver (R, L, SL),
+#   and so does a data net whose loads see one slower than eco_data_slew.
 #   The split of a clock-gate root leaves the gate (ICGx1) driving both halves (run 27: 108.6 ps).
 # - A hold endpoint under eco_swap_hold_target whose launching register has eco_swap_setup_keep of
 #   setup slack on its outputs before the swap gets a slower register (SL, L, R). The loop stops at the
@@ -81,6 +82,27 @@ foreach net [[ord::get_db_block] getNets] {
         lappend swaps [$inst getName] [$faster getName]
     }
 }
+# data nets: a driver goes faster while a load's edge is slower than eco_data_slew (partition run 41:
+# an input port's BUFx3 drove one load 90 um away at 91.1 ps); the timer is updated once, after all
+set data_swaps 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    while {[set slew [eco_load_slew $net]] > $eco_data_slew} {
+        set faster [eco_vt_variant [$inst getMaster] 1]
+        if {$faster eq "NULL"} break
+        set from [[$inst getMaster] getName]
+        replace_cell [get_cells [$inst getName]] [$faster getName]
+        puts [format "eco: %s from %s to %s, its loads at %.1f ps, now %.1f ps" [$inst getName] $from \
+            [$faster getName] $slew [eco_load_slew $net]]
+        lappend swaps [$inst getName] [$faster getName]
+        incr data_swaps
+    }
+}
+sta::delays_invalid
+
 for {set i 0} {$i < $eco_swap_limit} {incr i} {
     # the path's figures are read at once: a path object does not outlive the next timing update
     set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -slack_max $eco_swap_hold_target] 0]

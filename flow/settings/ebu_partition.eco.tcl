@@ -10,5 +10,8 @@ set eco_clock_slew 80
 # moves to a slower threshold while a hold endpoint is under this target, in ps, and keeps at least
 # eco_swap_setup_keep ps of setup on its outputs before the swap; at most eco_swap_limit registers move
 set eco_swap_hold_target 2
+# a data net's driver moves to a faster threshold while a load's edge is slower than this, in ps at any
+# corner (sign-off's limit is 90 ps)
+set eco_data_slew 85
 set eco_swap_setup_keep 80
 set eco_swap_limit 100

@@ -9,5 +9,8 @@ set eco_hold_target 5
 set eco_clock_slew 80
 # in-place threshold-voltage swaps on the last extraction (flow/eco_swap.tcl), as for the partition
 set eco_swap_hold_target 2
+# a data net's driver moves to a faster threshold while a load's edge is slower than this, in ps at any
+# corner (sign-off's limit is 90 ps)
+set eco_data_slew 85
 set eco_swap_setup_keep 80
 set eco_swap_limit 100
