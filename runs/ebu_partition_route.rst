@@ -360,3 +360,81 @@ pins over 90 ps) therefore stand as in run 27. Both runs show that the round's
 full route can move a repaired net far from its estimate; a fix needs either a
 check of the new route's timing with a second round, or an incremental route
 that the router accepts.
+
+Runs 41 and 42: threshold-voltage swaps after the ECO's route
+-------------------------------------------------------------
+
+The kit draws each cell alike at its three threshold voltages: the LEF of
+``ICGx1_ASAP7_75t_R`` and of ``ICGx1_ASAP7_75t_SL`` differ only in the implant
+layer of the obstruction (RVTN and RVTP against SLVTN and SLVTP), so a swap
+keeps every pin where it is and needs no routing. Timing run 27's final
+database with its extraction showed what swaps would do: the two clock gates
+that drive split roots from 108.6 and 106.7 ps at their loads to 88.0 and 86.5
+ps at L and 75.8 and 75.1 ps at SL; the scan input's hold from -0.22 ps to
++0.54 ps with its launching register (``second_exponent[0]``, an SDFHx2) at R,
+whose own paths keep 237 ps of setup.
+
+The ECO stage now ends with such swaps on its last extraction
+(``flow/eco_swap.tcl``): a clock net's driver goes faster while its loads are
+over 80 ps, and a hold endpoint under 2 ps gets a slower launching register
+while that register has 80 ps of setup on its outputs before the swap; the
+swaps go into the written database (which still holds the router's patches)
+in a session of their own. After each swap the timer times everything again:
+without that, its worst slack read -1264 ps against its own path report's
++24.7 ps.
+
+Run 41 is the partition's make from run 27's routed database. The ECO's round
+repeated run 27's (1,418 cells new, resized or moved, the full route clean,
++24.8 ps setup and -0.2 ps hold on its extraction) and then swapped:
+
+.. code-block:: text
+
+   eco: u_drain.g_entry\[0\].g_word\[2\].u_gate.u_cell from ICGx1_ASAP7_75t_R to ICGx1_ASAP7_75t_L, its clock loads at 108.6 ps, now 88.0 ps
+   eco: u_drain.g_entry\[0\].g_word\[2\].u_gate.u_cell from ICGx1_ASAP7_75t_L to ICGx1_ASAP7_75t_SL, its clock loads at 88.0 ps, now 75.8 ps
+   eco: u_drain.g_entry\[2\].g_word\[3\].u_gate.u_cell from ICGx1_ASAP7_75t_R to ICGx1_ASAP7_75t_L, its clock loads at 106.7 ps, now 86.5 ps
+   eco: u_drain.g_entry\[2\].g_word\[3\].u_gate.u_cell from ICGx1_ASAP7_75t_L to ICGx1_ASAP7_75t_SL, its clock loads at 86.5 ps, now 75.1 ps
+   eco: clkbuf_0_u_drain.g_entry\[0\].g_word\[3\].u_gate.gated_clk from BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, its clock loads at 80.5 ps, now 73.6 ps
+   eco: g_lane\[2\].u_lane.u_add.second_exponent\[0\]$_DFF_P_ from SDFHx2_ASAP7_75t_L to SDFHx2_ASAP7_75t_R, its hold endpoint at -0.22 ps
+   eco: g_lane\[2\].u_lane.u_add.second_total\[23\]$_DFF_P_ left at SDFHx1_ASAP7_75t_SL with 58.0 ps of setup; the hold endpoint stays at 0.54 ps
+   eco: 6 swaps, setup 24.7 ps, hold 0.5 ps, 0 clock drivers over 80 ps
+
+The final stage read +0.028 ns setup and +0.001 ns hold. ``signoff run
+signoff/ebu_partition.toml --record``: 25 checks pass; slack passes (setup
++0.027 ns at SS, hold +0.000535 ns at FF) and failed only because its pending
+row had nothing left under it; electrical keeps one pin, a data pin:
+``_21678_/A2`` at 91.1 ps at SS, on a net that an input port's BUFx3
+(``input7521``) drives to its one load. Run 27's seven pins were most likely
+the six on the two gates' nets (the gates' outputs and their two loads each)
+and this one, which ``signoff/pending`` counted among the clock pins; run 27's
+report is no longer at hand to confirm it. Static drop 0.718%, power
+54.54 mW.
+
+The stage's swaps now also take a data net's driver to a faster threshold
+while a load's edge is over 85 ps. On run 41's final database that moves three
+drivers (``input7521`` BUFx3 to SL, 91.1 to 82.9 ps; two registers at 86.9 and
+85.9 ps to SL) with setup +28.2 ps and hold +0.5 ps. Run 42 is the partition's
+make again from the ECO stage with it.
+
+Run 42's ECO stage repeated run 41's round and made nine swaps: the five clock
+swaps above, the three data drivers (the two registers from L to SL, their
+loads at 86.9 and 85.9 ps, now 75.0 and 74.2 ps; ``input7521`` from L to SL,
+91.1 to 82.9 ps), and ``second_exponent[0]`` from L to R for hold; the next
+hold endpoint (0.54 ps, launched by ``second_total[23]`` with 58.0 ps of setup)
+was left. The stage ended at +24.7 ps setup and +0.5 ps hold on its
+extraction, the final stage at +0.028 ns and +0.001 ns, 27,933 cells, 4,025
+um2 at 59.0%, SLVT 0.9% (``make check-vt-ebu_partition``).
+
+``signoff run signoff/ebu_partition.toml --record`` on run 42 (``-j 6``, 11
+minutes) first failed only on the two pending rows that had nothing left under
+them (slack and electrical); with those rows removed from ``signoff/pending``
+the same command ends:
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +0.027 ns at SS, hold +0.000535 ns at FF, static drop 0.718% against
+0.75%, 54.54 mW, 213,229 um of signal wire. The project's own trunk check
+still fails at the partition (93.2% of 3,845.4 um on M5 and M6 against 95%,
+``make check-trunk-ebu_partition``, unchanged from run 27, since the swaps
+move no wire).

@@ -497,3 +497,23 @@ paths.
      - 227 (router), 23 DRC markers, 25 shorts
      - 12,686 (79.3%)
      - ``ebu_top_route.rst``
+   * - 41
+     - partition from run 27's route: the same ECO round, then threshold-voltage swaps of two clock gates, one clock buffer and one register
+     - final, sign-off run
+     - +0.027
+     - 0
+     - +0.0005
+     - 0
+     - 0
+     - 4,025 (59.0%)
+     - ``ebu_partition_route.rst``
+   * - 42
+     - partition, the same with the data-slew swaps as well (three drivers)
+     - final, sign-off run: SIGNOFF PASS
+     - +0.027
+     - 0
+     - +0.0005
+     - 0
+     - 0
+     - 4,025 (59.0%)
+     - ``ebu_partition_route.rst``

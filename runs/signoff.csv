@@ -10,10 +10,10 @@ ebu_partition,core_area_um2,12849.1
 ebu_partition,die_area_um2,13359.9
 ebu_partition,excepted_endpoints,0
 ebu_partition,exceptions,1
-ebu_partition,hold_slack_ns,-0.000219
+ebu_partition,hold_slack_ns,0.000535
 ebu_partition,period_ns,1.25
-ebu_partition,power_mw,54.5418
-ebu_partition,setup_slack_ns,0.028904
+ebu_partition,power_mw,54.5425
+ebu_partition,setup_slack_ns,0.027044
 ebu_partition,synth_cells,18154
 ebu_partition,timed_endpoints,17764
 ebu_partition,wire_length_um,213229

@@ -12,7 +12,7 @@ grade. The design is not signed off yet.
 
 ![partition after routing](runs/ebu_partition_route.png)
 
-The picture is `ebu_partition` after detailed routing (run 27 of
+The picture is `ebu_partition` after detailed routing (run 42 of
 runs/runs.rst): eight data SRAMs along the north edge, the two accumulator
 register files toward the channel edge in the south, signal and clock wires
 on M2 to M6.
@@ -51,12 +51,15 @@ place. RTL freeze is declared in the specification (chapter Specification,
 section RTL freeze): the RTL of commit 5d01209, 18,154 partition cells and
 50,628 top cells at synthesis, a die of 454.152 by 194.40 um.
 
-The partition is routed to GDS and signed off by a whole `signoff run` in
-which 25 checks pass, among them the netlist's comparison with the RTL,
-routing, DRC and LVS (run 27). It fails on one scan input's hold by 0.2 ps
-and on seven clock-gate root pins over the 90 ps slew limit; both are listed
-with their figures in `signoff/pending`, as is the trunk share (93.2%
-against 95%).
+The partition is routed to GDS and signed off: a whole `signoff run
+signoff/ebu_partition.toml` on run 42 ends `SIGNOFF PASS ebu_partition: 27
+passed`, among them the netlist's comparison with the RTL, routing, DRC, LVS,
+static drop (0.718%) and slack (setup +0.027 ns, hold +0.0005 ns). Its last
+two misses (a scan input's hold by 0.2 ps, and clock-gate and input-port pins
+over the 90 ps slew limit) went by threshold-voltage swaps at the end of the
+ECO stage (`flow/eco_swap.tcl`), which keep every pin in place and need no
+routing. The project's own trunk check still fails there (93.2% of the trunk
+wire on M5 and M6 against 95%, listed in `signoff/pending`).
 
 The top has been taken through to GDS and a whole `signoff run` twice (runs
 33 and 38), as first passes: its detailed route stops after nine iterations
