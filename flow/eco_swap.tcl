@@ -35,6 +35,11 @@ proc eco_vt_variant {master step} {
     if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
         return NULL
     }
+    # the flow reads the R cells' Liberty for registers only (flow/load.tcl), so a cell without timing
+    # at the other threshold stays as it is
+    if {![llength [get_lib_cells -quiet */[$other getName]]]} {
+        return NULL
+    }
     foreach mterm [$master getMTerms] {
         set twin [$other findMTerm [$mterm getName]]
         if {$twin eq "NULL"} {
@@ -76,6 +81,10 @@ foreach net [[ord::get_db_block] getNets] {
         if {$faster eq "NULL"} break
         set from [[$inst getMaster] getName]
         replace_cell [get_cells [$inst getName]] [$faster getName]
+        if {[[$inst getMaster] getName] ne [$faster getName]} {
+            puts "eco: [$inst getName] could not be swapped to [$faster getName]"
+            break
+        }
         sta::delays_invalid
         puts [format "eco: %s from %s to %s, its clock loads at %.1f ps, now %.1f ps" [$inst getName] $from \
             [$faster getName] $slew [eco_load_slew $net]]
@@ -95,6 +104,10 @@ foreach net [[ord::get_db_block] getNets] {
         if {$faster eq "NULL"} break
         set from [[$inst getMaster] getName]
         replace_cell [get_cells [$inst getName]] [$faster getName]
+        if {[[$inst getMaster] getName] ne [$faster getName]} {
+            puts "eco: [$inst getName] could not be swapped to [$faster getName]"
+            break
+        }
         puts [format "eco: %s from %s to %s, its loads at %.1f ps, now %.1f ps" [$inst getName] $from \
             [$faster getName] $slew [eco_load_slew $net]]
         lappend swaps [$inst getName] [$faster getName]
@@ -127,6 +140,10 @@ for {set i 0} {$i < $eco_swap_limit} {incr i} {
     }
     replace_cell $cell [$slower getName]
     sta::delays_invalid
+    if {[[$inst getMaster] getName] ne [$slower getName]} {
+        puts "eco: [$inst getName] could not be swapped to [$slower getName]; the hold swaps stop"
+        break
+    }
     puts [format "eco: %s from %s to %s, its hold endpoint at %.2f ps" [$inst getName] $from [$slower getName] $before]
     lappend swaps [$inst getName] [$slower getName]
 }
