@@ -151,12 +151,15 @@ those of ``signoff run --only bench`` on the committed RTL.
        at most 40 um apart per rail, feed spread over the pad width.
      - ``signoff run --only power,ir`` on the routed partition (run 5): 54.5 mW
        with the sustained workload, static drop 0.72% against 0.75%. Passes.
-       At the top, ``signoff run`` on run 38 (routed, with the route's
-       violations kept) read 5.82% on VDD and 5.57% on VSS against 2.25%,
-       worst at a partition's centre, where the check's reports show the
-       partition's 54.5 mW taken at one point, and 3.7% at the top's own
-       cells. Fails; the top
-       grid above the partitions (single-track M7 straps) needs more metal.
+       At the top, ``signoff run`` on run 38 read 5.82% on VDD and 5.57% on
+       VSS against 2.25%. Its solver draws each partition's 54.5 mW at the
+       middles of the partition's M6 pin straps (runs/ebu_top_grid.rst); the
+       M8 and M9 straps are now 0.96 um every 3.0 um. On run 40 (routed clean)
+       sign-off reads 2.97% and 2.53% at a partition's middle: open, with a
+       ``tool:`` row in ``signoff/pending``. The own check that stands in,
+       ``make check-ir-ebu_top``, draws each partition's power at its V6
+       landings and passes at 1.58% and 1.46% (it failed on run 38 at 3.16%
+       and 2.61%).
    * - DR-15
      - Sign-off judges the 40 ps clock slew at the typical corner only, where
        38 ps becomes about 56 ps at the slow corner.

@@ -98,3 +98,21 @@ for the run, with the top's own cells and SRAMs as they are, the feed points of
 
 The worst point is then the tag SRAMs, whose own supply pins (M4 stripes
 across each macro) the solver also takes at their middles.
+
+Run 40 is the first routed top with the new grid (``ebu_top_route.rst``).
+Sign-off's ir check reads 2.97% on VDD and 2.53% on VSS, both at u_part2's
+middle, against 5.82% and 5.57% in run 38; the stand-in passes:
+
+.. code-block:: text
+
+   check_ir: pass VDD: worst static drop 11.09 mV (1.58% of 0.70 V) at u_tag_pipe.g_way\[0\].u_tags.u_macro (122.0110, 72.7200 um), limit 2.25%
+   check_ir: pass VSS: worst static drop 10.25 mV (1.46% of 0.70 V) at u_tag_pipe.g_way\[3\].u_tags.u_macro (122.0110, 121.0560 um), limit 2.25%
+
+(``make check-ir-ebu_top CHECK_DB=build/r40/6_final.odb
+IR_POWER_TSV=build/signoff/r40/power/instances.tsv``, with run 42's partition
+power of 54.54 mW.) Its first two lines per partition count 816 landings per
+rail, and 918 and 920 on VDD for the two northern partitions, whose bounding
+boxes also hold a few V6 arrays of the top's own M6 straps along their edges;
+those take a share of the partition's power that the partition does not draw
+there, which the check does not correct. Sign-off's DRC and LVS found nothing
+in the new M8 and M9 straps.

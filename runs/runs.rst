@@ -497,6 +497,16 @@ paths.
      - 227 (router), 23 DRC markers, 25 shorts
      - 12,686 (79.3%)
      - ``ebu_top_route.rst``
+   * - 40
+     - top: run 39's placement and tree, M8 and M9 straps 0.96 um every 3.0 um, leaf repair in groups of eight, detailed route to its end, ECO swaps; final and sign-off
+     - final, sign-off run
+     - -0.074
+     - -8.4
+     - -0.002
+     - 0
+     - 0 (router, DRC, LVS clean)
+     - 12,691 (79.3%)
+     - ``ebu_top_route.rst``
    * - 41
      - partition from run 27's route: the same ECO round, then threshold-voltage swaps of two clock gates, one clock buffer and one register
      - final, sign-off run

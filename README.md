@@ -21,23 +21,23 @@ on M2 to M6.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.029 ns, routed and extracted; top -0.094 ns on extracted wires of a route that kept 5,671 violations (open) | sign-off, runs 27 and 38 |
-| hold at FF | met | partition -0.0002 ns at one scan input (open); top -0.0098 ns at idx_tvalid (open); flat -0.8 ps from a top reset register into a partition (open) | sign-off, runs 27 and 38; `make flat-timing` on run 38 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.027 ns; top -0.074 ns, 426 endpoints (open) | sign-off, runs 42 and 40 |
+| hold at FF | met | partition +0.0005 ns; top +0.0003 ns; flat -0.5 ps on a top reset path that sign-off passes (open) | sign-off, runs 42 and 40; `make flat-timing` on run 40 |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
-| partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 53.7% placed, 59.0% routed | sign-off, runs 23 and 27 |
+| partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 53.7% placed, 59.0% routed | sign-off, runs 23 and 42 |
 | top size | at most 54,000 cells synthesized | 50,628 at flow synthesis (estimate 18,000) | run 26 |
 | partition outline | 52% utilization | 149.04 x 89.64 um | runs/ebu_partition_size.rst |
 | die | about 2:1, long side north | 454.152 x 194.40 um, 130 um top column | runs/ebu_top_route.rst |
-| DRC, LVS, antennas, routing | clean | partition clean; top: the detailed route kept 5,671 violations after nine iterations, sign-off marks 10 DRC rules and 249 shorts (open) | sign-off, runs 27 and 38 |
-| static IR drop | 0.75% partition, 2.25% top | partition 0.72%; top 5.82% VDD and 5.57% VSS at a partition's centre, 3.7% at the top's own cells (open) | sign-off, runs 27 and 38 |
-| clock slew | 40 ps | partition: 7 clock-gate root pins at up to 108.6 ps against sign-off's 90 ps (open); top: one register clock pin at 40.087 ps at TT (open) | sign-off, runs 27 and 38 |
-| data slew | 90 ps | partition met; top 498 pins over at SS, worst 0.304 ns (open) | sign-off, runs 27 and 38 |
-| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 93.2%, top 68.1% (open) | `make check-trunk-LEVEL`, runs 27 and 38 |
-| SLVT share | at most 28% | partition 0.9%, top 10.6% | `make check-vt-LEVEL`, runs 27 and 38 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean (the detailed route ends without violation at its iteration 16) | sign-off, runs 42 and 40 |
+| static IR drop | 0.75% partition, 2.25% top | partition 0.72%; top: sign-off 2.97% VDD and 2.53% VSS at a partition's middle (open, `tool:` row), the stand-in `make check-ir-ebu_top` 1.58% and 1.46% | sign-off, runs 42 and 40 |
+| clock slew | 40 ps | partition met; top: 7 register clock pins over 40 ps at TT, worst 71.3 ps (open) | sign-off, runs 42 and 40 |
+| data slew | 90 ps | partition met; top 90 pins over at SS, worst 0.120 ns (open) | sign-off, runs 42 and 40 |
+| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 93.2%, top 77.0% (clk) and 51.1% (hclk) (open) | `make check-trunk-LEVEL`, runs 42 and 40 |
+| SLVT share | at most 28% | partition 0.9%, top 13.1% | `make check-vt-LEVEL`, runs 42 and 40 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 98.7% and 98.0% | `signoff run --only coverage` |
-| mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off, run 27 |
+| mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | sign-off, run 42 |
 | mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | `make ci` |
 | protocol models | no error, under five minutes each | pass, 139 s and 89 s | `make model` |
 | lanes | 4 planned, 2 accepted | 4 (two lanes miss latency and throughput, see the review table) | rtl/ebu_pkg.sv |
@@ -61,32 +61,33 @@ ECO stage (`flow/eco_swap.tcl`), which keep every pin in place and need no
 routing. The project's own trunk check still fails there (93.2% of the trunk
 wire on M5 and M6 against 95%, listed in `signoff/pending`).
 
-The top has been taken through to GDS and a whole `signoff run` twice (runs
-33 and 38), as first passes: its detailed route stops after nine iterations
-and keeps its violations for sign-off to count
-(`flow/settings/ebu_top.route.tcl`). In run 38, from a clock tree built with
-the mended scan restitch, 15 checks pass; equiv, rtl, gatesim, power and
-structure found nothing wrong and failed only because their rows in
-`signoff/pending` had nothing left under them (the rows are now removed), and
-crossings passes once its stale entry was taken out (`--only` run). It leaves
-open slack (setup
--0.094 ns, hold -0.0098 ns), electrical (498 slow pins), clocks (one pin at
-40.087 ps), IR drop (5.8%), routing, DRC and LVS (5,671 router violations,
-249 shorts) and levels, each listed in `signoff/pending`.
+The top is routed clean to GDS (run 40): the detailed route ends without
+violation, and sign-off's routing, DRC and LVS checks find nothing. What made
+the difference was placing the top at a density of 0.40 with soft blockages
+over the channels (the route's trouble spot in the column's middle held its
+own cells' wire) and letting the router run past its ninth iteration. A whole
+`signoff run` on run 40 passes 22 checks, among them the netlist's comparison
+with the RTL, gate-level simulation, structure, crossings, power (268.4 mW) and
+levels, and leaves open:
 
-The route's violations sit in the column's middle, where the rows were 74%
-full. Counting the routed wires there shows that nearly all of it belongs to
-the cells there, so the flow now places the top at a density of 0.40 with
-soft blockages over the channels between the partitions: 13 of the column's
-10 um bins are over 60% after placement against 53, at a cost in setup (-0.047
-ns after the tree against +0.010 ns). That placement (run 39) reached the
-end of the global route stage without overflow at setup -0.020 ns, with 52
-bins over 60% against 102; it has not been detail routed yet. The top's grid needs more metal above the partitions: its M7
-straps are single tracks, and IR drop is 3.7% at the top's own cells against
-2.25%. The partition's two open items (0.2 ps of hold, seven clock pins over
-90 ps) survived two ECO attempts (runs 35 and 36), whose routes could not be
-used. The runs are recorded in `runs/ebu_top_route.rst` (runs 29 to 39) and
-`runs/ebu_partition_route.rst`.
+- slack: setup -0.074 ns at the slow corner (426 endpoints, from the
+  dispatcher's error slot into a tag SRAM's address) and -0.057 ns at the
+  scan outputs in func; hold is met;
+- electrical: 90 data pins over 90 ps at the slow corner;
+- clocks: 7 register clock pins over 40 ps at the typical corner;
+- ir: 2.97% on VDD against 2.25%. Sign-off's solver draws each partition's
+  power at the middles of its M6 supply straps, 149 um long, which the design
+  cannot follow, so the row in `signoff/pending` starts with `tool:`; the
+  project's own check `make check-ir-ebu_top` (tests/ir_spread.tcl) stands in
+  for it, drawing each partition's power at its V6 landings, and passes at
+  1.58% (runs/ebu_top_grid.rst). The M8 and M9 straps were redrawn for it
+  (0.96 um every 3.0 um, within the LEF's wide-metal spacing, which the old
+  straps broke).
+
+The own checks add the top's trunk share (77.0% for clk) and the flat timing
+(-0.5 ps of hold on a top reset path) as open. The runs are recorded in
+`runs/ebu_top_route.rst` (runs 29 to 40), `runs/ebu_top_grid.rst` and
+`runs/ebu_partition_route.rst` (runs 41 and 42).
 
 ## Layout of the repository
 
@@ -100,7 +101,7 @@ used. The runs are recorded in `runs/ebu_top_route.rst` (runs 29 to 39) and
 | signoff/ | sign-off configurations, the locked limits and the list of open items |
 | doc/ | the specification, interface, integration notes, control, protocol models, testbench, constraints and review table |
 | runs/ | the table of runs, run records, pictures and report excerpts |
-| tests/ | the project's own checks (scan shift, four-state reset, hit latency, floorplan, SLVT, trunk layers, flat timing), unit benches and test cases |
+| tests/ | the project's own checks (scan shift, four-state reset, hit latency, floorplan, SLVT, trunk layers, flat timing, the top's static drop with the partitions' power spread), unit benches and test cases |
 
 ## Tools
 
