@@ -66,9 +66,9 @@ violation, and sign-off's routing, DRC and LVS checks find nothing. What made
 the difference was placing the top at a density of 0.40 with soft blockages
 over the channels (the route's trouble spot in the column's middle held its
 own cells' wire) and letting the router run past its ninth iteration. A whole
-`signoff run` on run 40 passes 22 checks, among them the netlist's comparison
-with the RTL, gate-level simulation, structure, crossings, power (268.4 mW) and
-levels, and leaves open:
+`signoff run` on run 40 ends `SIGNOFF OPEN ebu_top: 26 passed`, among them
+the netlist's comparison with the RTL, gate-level simulation, structure,
+crossings, power (268.4 mW) and levels; every failure is on the pending list:
 
 - slack: setup -0.074 ns at the slow corner (426 endpoints, from the
   dispatcher's error slot into a tag SRAM's address) and -0.057 ns at the
