@@ -834,8 +834,13 @@ Power grid and IR drop
 ----------------------
 
 The partition grid has M1 and M2 rails and M5 and M6 straps, with its supply
-pins on M6 over the whole partition. The macros have their supply pins on M4,
-so the M5 straps run across each macro and join it by V4 vias. The top adds
+pins on M6 over the whole partition. The M6 straps stand every 5.4 um and the
+M5 straps every 4.32 um, since a row that starts beside an SRAM's halo is a
+dead end for its 18 nm rails: on the 5.4 um M5 pitch a leaf clock buffer there
+reached its first via stack over up to 5.4 um of rail, and the partition's
+drop read 0.793% (run 45, runs/ebu_partition_route.rst). The macros have their
+supply pins on M4, so the M5 straps run across each macro and join it by V4
+vias. The top adds
 M8 and M9 straps over the die, joined to the partition M6 pins through V6 and
 V7 stacks that stand only on M7 tracks left to the top, and to the top's M5 and
 M6 straps in the top column and the channels.
@@ -878,9 +883,12 @@ tracks kept for the network on chip.
    * - partition, 149.04 x 89.64 um
      - 0.718%
      - sign-off, partition run 42
-   * - partition, 136.08 x 100.44 um
-     - 0.793% on VSS, over its 0.75% (open)
+   * - partition, 136.08 x 100.44 um, M5 straps every 5.4 um
+     - 0.73%, 0.793% (over its 0.75%)
      - sign-off, partition run 45
+   * - partition, 136.08 x 100.44 um, M5 straps every 4.32 um
+     - 0.537%, 0.496%
+     - sign-off, partition run 49
    * - top, sign-off's solver
      - 2.97%, 2.53%
      - sign-off, top run 40 (open, see below)
@@ -895,8 +903,8 @@ Its figure for the top is therefore a reading of the abstract, and the own
 check, which spreads each partition's power over the V6 arrays that join its
 pins to the top, stands in for it (``signoff/pending``). The two worst
 figures of the levels add to 2.31% on VDD and 2.18% on VSS, within 3%, on
-the 454.152 x 194.40 um outline. On the present outline only the partition
-has been signed off so far (run 45).
+the 454.152 x 194.40 um outline. On the present outline the partition's drop is
+met (run 49), and the top has not been routed to sign-off yet.
 
 Long-life grade
 ---------------

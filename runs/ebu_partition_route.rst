@@ -530,3 +530,127 @@ With both items listed in ``signoff/pending``, a second whole run ends:
 .. code-block:: text
 
    SIGNOFF OPEN ebu_partition (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 48: the causes of run 45's slow pins and drop, and trials
+--------------------------------------------------------------
+
+Run 45's two open items were read on its own databases before any change.
+
+Slow pins. The global route's own parasitics already showed them: the final
+report of run 45's global route stage lists 75 pins over 90 ps (up to
+165 ps), and the global-route estimate and sign-off's SS extraction agree on
+the partition's nets (median ratio 0.98 over the 4,401 nets above 40 ps, 1.22
+at the 99th percentile). So the cause is not the estimate but the order of the
+stage: its last slew repair runs before the last hold repair and the last
+incremental global route, and that route detoured around the wires in place
+(the total wire grew by 5,000 um for 306 new cells). The slow nets are the
+drain's beat registers (SDFHx1) driving hold buffers 25 um away, a placement
+buffer (BUFx2) driving eleven beat registers, and the root nets of the drain's
+gated subtrees, each driving sixteen buffers over its whole H-tree (up to
+103 ps; a BUFx24 root still read 87 ps, so the wire and not the driver sets
+it). repair_design on run 45's global-route database cleared every data net
+and left only those gated root nets.
+
+Drop. Both rails peak where a row starts beside an SRAM's halo: the row's M1
+and M2 rails (18 nm wide) are a dead end there, and the first M5 strap of the
+rail can stand up to 5.4 um away, so a leaf clock buffer's current runs that
+far along the rails to a via stack (VSS 5.55 mV at clkbuf_4_8__f_clk_regs,
+whose neighbours on the same rail read 5.53 mV at the row's end cell).
+``flow/grid_probe.tcl`` draws the partition's grid again on a database with
+another M5 pitch and runs OpenROAD's own solver with its default activity;
+on run 45's final database it reads:
+
+.. code-block:: text
+
+   M5 pitch (first strap pair at 2.7 um)   VSS drop (probe)
+   5.4 um                                  0.80%   (sign-off: 0.793%)
+   4.32 um                                 0.63%
+   3.6 um                                  0.52%
+   2.7 um                                  0.41%
+   2.7 um, 24 nm straps (first at 1.35 um) 0.91%
+
+M2 rails of the next legal width (0.09 um) read 0.52% at 5.4 um but would
+take a third of M2. Wider or thinner M5 straps at the same pitch do not reach
+the dead ends.
+
+Trials, each from run 45's floorplan (the clock tree stage came out as run
+45's, +0.050 ns setup, 26,622 cells) through the global route, 8 threads:
+
+.. code-block:: text
+
+   trial                                              setup WNS  hold WNS  cells   pins over 90 ps at the end of the stage
+   M5 2.7 um, gated roots split, final slew repair    -0.001 ns  +0.006    28,674    4 (104 ps, a register-tree trunk net)
+   M5 3.6 um, the same                                -0.035 ns  +0.008    28,438    7 (111 ps)
+   M5 2.7 um on run 45's positions, the same          +0.035 ns  +0.007    28,199    4 (96 ps)
+   the same, M5 adjustment 0.1                        -0.025 ns  +0.007    28,458    7
+   M5 5.4 um, final slew repair, no split             -0.083 ns  +0.008    28,772  168 (274 ps)
+   M5 2.7 um on run 45's positions, split, the last
+     route afresh instead of incremental              +0.001 ns  +0.002    28,192   28 (537 ps)
+
+"Split" cut each slow gated root net's loads into groups of at most 15 um with
+a buffer each (18 nets, 75 buffers), which cleared those roots. "Final slew
+repair" added repair_design after the last incremental route, followed by
+another incremental route: on run 45's pitch it added 8,585 um of wire for 26
+buffers and left 168 pins over, more than before. With denser M5 straps one
+trunk net of the register tree (clknet_2_2_0_clk_regs) was routed round the
+drain (91 to 100 um of M5 guides against 31 um), since fourteen signal nets
+now shared its M5 column. A fresh last route had no detours but put some long
+nets on M2 and M3 (a 36 um net with 139 um of M2 and 150 um of M3 guides).
+
+The last trial was routed (clean, 17 minutes; extracted +45.0 ps setup,
+-0.3 ps hold) and given an ECO round that repaired slew alone. Its repair_design
+fell back to wire load models with the extraction loaded (EST-0027) and found
+24 nets; the round's incremental global route of 1,241 nets did not converge
+within 12 minutes until it was allowed to leave congestion (108 overflow, then
+a clean detailed route). After 84 threshold swaps: setup +40 ps, hold +5.0 ps.
+Sign-off on it (without ``../shared``, so without the lock comparison) passed
+ir (the row in ``signoff/pending`` had nothing left under it) and failed
+electrical with 156 pins over at SS (worst 0.327 ns at hold11134/A and 0.31 ns
+at the long M2/M3 net); the trunk check read 92.8% of 4,232.9 um on M5 and M6,
+the split gated roots carrying 25 um of M4 each. None of these trial changes
+was kept: the grid change alone went on to run 49.
+
+Run 49: M5 straps every 4.32 um
+-------------------------------
+
+Run 45's flow with one change, the M5 straps every 4.32 um instead of 5.4 um
+(``core_strap_pitch``; the M6 pins are unchanged, so the partition's LEF keeps
+its pins), built from the floorplan by hand in a worktree at the flow's 8
+threads, in 33 minutes to the final stage.
+
+.. code-block:: text
+
+   stage            setup WNS   hold WNS   cells    notes
+   clock tree       +0.050 ns   +0.002 ns  26,622   as run 45
+   global route     -0.015 ns   +0.006 ns  28,314   overflow 0; 71 pins over 90 ps at the end of the stage (run 45: 75)
+   detailed route, extracted: setup +27.1 ps, hold +1.2 ps, 0 violations (16 minutes)
+   ECO: 36 threshold swaps, setup +27.1 ps, hold +5.0 ps
+   final            +0.027 ns   +0.005 ns  28,314   SLVT 1.2%
+
+The trunk check reads 95.4% of 3,889.7 um on M5 and M6 (passes), the
+floorplan check passes every item, and the scan shift of all four chains
+passes (``tests/scan/run.sh`` on the global placement database).
+
+``signoff run signoff/ebu_partition.toml --record`` passed 26 checks, among
+them slack (setup +0.027 ns, hold +0.005 ns), DRC, LVS, routing, clocks and
+power (54.30 mW), and:
+
+.. code-block:: text
+
+   FAIL  ir           fail pending/*: nothing fails under the pending row ebu_partition:ir: remove the row
+                      drop/VDD pass 0.537 % (at most 0.75), 3.76 mV at clkbuf_macro_7_1 (65.394, 97.47)
+                      drop/VSS pass 0.49643 % (at most 0.75), 3.47 mV at clkbuf_repair_614248 (37.368, 97.74)
+   OPEN  electrical   fail slew/func/SS: 40 pins over; worst clkbuf_4_11_0_u_drain.g_entry[2].g_word[1].u_gate.gated_clk/A 0.1247 ns (at most 0.09)
+
+The drop is met on both rails with a third to spare, so the ``ir`` row left
+``signoff/pending``. The 40 slow pins at SS (12 at TT and at FF) are 16 inputs
+of the last-level buffers of the drain's gated subtrees and 24 pins on data
+nets behind the beat registers and their hold buffers; ``electrical`` stays
+open in ``signoff/pending`` with that cause. Run 45 had 60 such pins, worst
+0.162 ns.
+
+With the ``ir`` row gone, a second whole run ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ebu_partition (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -577,3 +577,33 @@ paths.
      - not routed
      - 11,502 (77.5%)
      - ``ebu_top_outline.rst``
+   * - 47
+     - top by hand in the checkout on run 45's views: the clock tree (commit 23a38a7), then the global route with a final slew repair and an incremental route that was not kept (runs/ebu_top_outline.rst)
+     - global route; detailed route started, not ended in the session
+     - -0.072
+     - -4.738
+     - -0.011
+     - 0
+     - not routed
+     - 13,921 (80.2%)
+     - ``ebu_top_outline.rst``
+   * - 48
+     - partition trials from run 45's floorplan: denser M5 straps, split gated roots, slew repair after the last route, a fresh last route, an ECO slew round
+     - global route (six trials), one routed and signed off: FAIL ir (row left with nothing under it), 156 slow pins
+     - +0.040
+     - 0
+     - +0.005
+     - 0
+     - 0 (router, DRC)
+     - 3,952 (57.8%)
+     - ``ebu_partition_route.rst``
+   * - 49
+     - partition with M5 straps every 4.32 um, flow otherwise as run 45
+     - final, sign-off run: OPEN (electrical), ir passes
+     - +0.027
+     - 0
+     - +0.005
+     - 0
+     - 0 (router, DRC, LVS clean)
+     - 3,944 (57.7%)
+     - ``ebu_partition_route.rst``

@@ -30,6 +30,15 @@ set place_density 0.62
 # power grid
 set supply_pin_layer M6
 set strap_pitch 5.4
+# M5 straps every 4.32 um, under the M6 pitch. On run 45's 5.4 um M5 pitch the static drop peaked
+# (0.793% on VSS, 0.75% allowed) where a row starts beside an SRAM's halo: the row's 18 nm M1 and M2
+# rails are a dead end there, and a leaf clock buffer's current ran up to 5.4 um along them to the
+# first via stack. OpenROAD's solver on run 45's routed database with the grid drawn again
+# (flow/grid_probe.tcl) read 0.80% at 5.4 um, 0.63% at 4.32, 0.52% at 3.6 and 0.41% at 2.7. Denser
+# straps took M5 tracks from the clock trunk: at 2.7 and 3.6 um the global route sent a trunk net
+# of the register tree round the drain and its loads read 96 to 111 ps (run 48). The M6 straps, the
+# partition's supply pins, keep their pitch.
+set core_strap_pitch 4.32
 set macro_grid_halo 1.0
 set asynchronous_inputs {}
 set place_padding 1
