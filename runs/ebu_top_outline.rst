@@ -120,5 +120,24 @@ registers (query_set[0], act_tag[*], my_state of entry 18, -0.072 to
 the top's form of the partition's gated-root class: a branch net whose loads
 are buffers, which repair_design leaves alone. The detailed route was started
 at -0.072 ns, against the rule of starting only with timing nearly met, to
-learn the route's own slew and trunk figures on the new outline within the
-session; it had not ended when the session's records were written.
+learn the route's own slew and trunk figures on the new outline. It did not
+converge and was stopped after 84 minutes, in its fourth iteration:
+
+.. code-block:: text
+
+   iteration   run 47 violations   run 40 violations (earlier outline)
+   0           71,338              46,148
+   1           42,576              16,767
+   2           43,048              15,228
+   3           stopped             1,695
+
+The global route's layer usage is close to run 40's (M2 48.7% against 51.3%,
+M3 45.0% against 47.9%), but the top has 94,838 cells against 81,688 and its
+core is fuller (80.2% against 79.3% with the macros; the first slew repair of
+the global route stage alone added 6,880 buffers). The route was stopped before it wrote a
+violation report, so where the violations sit was not read; the column is the
+likely place. The top's settings of runs 46 and 47 (wire length
+45 um, a 40% slew margin at the global route) buy slew with cells the column
+cannot route; the next top run has to take cells out of the column (the slew
+margin at the global route back towards 20%, with the column's leaf-buffer
+nets handled as branch nets) before its detailed route.

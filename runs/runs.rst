@@ -579,7 +579,7 @@ paths.
      - ``ebu_top_outline.rst``
    * - 47
      - top by hand in the checkout on run 45's views: the clock tree (commit 23a38a7), then the global route with a final slew repair and an incremental route that was not kept (runs/ebu_top_outline.rst)
-     - global route; detailed route started, not ended in the session
+     - global route; detailed route stopped in its fourth iteration (43,048 violations after the third; run 40: 15,228)
      - -0.072
      - -4.738
      - -0.011

@@ -17,32 +17,32 @@ The picture is `ebu_top` after detailed routing (run 40 of runs/runs.rst), on
 the earlier outline of 454.152 x 194.40 um: the top column in the west, the
 four partitions in two rows facing the central channel, the east strip with
 the pooled-vector pins. The present outline is 418.296 x 216.00 um (1.94 to
-1); its top has been placed and globally routed (run 44) but not yet routed in
-detail.
+1); its top has been taken through global routing (runs 44 and 47), and its
+one detailed route so far (run 47) did not converge and was stopped.
 
 ## Targets and results
 
-Partition figures are from run 45 on the present outline, top figures from run
+Partition figures are from run 49 on the present outline, top figures from run
 40, the last top routed, on the earlier outline. The partition's sign-off run
-was made on commit 13fbf71, the top's on the frozen RTL of commit 5d01209,
-before the two RTL changes and the new settings described below.
+was made on the files of commit e75272f, the top's on the frozen RTL of commit
+5d01209, before the two RTL changes and the new settings described below.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.011 ns; top -0.074 ns, 426 endpoints (open) | sign-off, runs 45 and 40 |
-| hold at FF | met | partition +0.005 ns; top +0.0003 ns; flat -2.0 ps into a partition's input (open) | sign-off, runs 45 and 40; `make flat-timing` on run 40 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.027 ns; top -0.074 ns, 426 endpoints (open) | sign-off, runs 49 and 40 |
+| hold at FF | met | partition +0.005 ns; top +0.0003 ns; flat -2.0 ps into a partition's input (open) | sign-off, runs 49 and 40; `make flat-timing` on run 40 with run 42's partition |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
-| partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 52.4% placed, 58.0% routed | run 45 |
+| partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 52.4% placed, 57.7% routed | run 49 |
 | top size | at most 54,000 cells synthesized | 50,714 at flow synthesis (estimate 18,000) | commit d568735 |
-| outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 418.296 x 216.00 um, 1.94 to 1 (90,352 um2) | `make check-floorplan`, runs 45 and 44 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean on the earlier outline | sign-off, runs 45 and 40 |
-| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.793% on VSS (open; 0.718% on the earlier outline, run 42); top: sign-off 2.97% VDD and 2.53% VSS at a partition's middle (open, `tool:` row), the stand-in `make check-ir-ebu_top` 1.59% and 1.46% | sign-off, runs 45 and 40 |
-| clock slew | 40 ps | partition met; top: 7 register clock pins over 40 ps at TT, worst 71.3 ps (open) | sign-off, runs 45 and 40 |
-| data slew | 90 ps | partition 60 pins over at SS, worst 0.162 ns (open); top 90 pins over at SS, worst 0.120 ns (open) | sign-off, runs 45 and 40 |
-| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 95.6%; top 77.0% (clk) and 51.1% (hclk) (open) | `make check-trunk-LEVEL`, runs 45 and 40 |
-| SLVT share | at most 28% | partition 1.3%, top 13.1% | `make check-vt-LEVEL`, runs 45 and 40 |
+| outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 418.296 x 216.00 um, 1.94 to 1 (90,352 um2) | `make check-floorplan`, runs 49 and 44 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean on the earlier outline | sign-off, runs 49 and 40 |
+| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.537% VDD, 0.496% VSS (M5 straps every 4.32 um; 0.793% on VSS in run 45); top: sign-off 2.97% VDD and 2.53% VSS at a partition's middle (open, `tool:` row), the stand-in `make check-ir-ebu_top` 1.59% and 1.46% | sign-off, runs 49 and 40 |
+| clock slew | 40 ps | partition met; top: 7 register clock pins over 40 ps at TT, worst 71.3 ps (open) | sign-off, runs 49 and 40 |
+| data slew | 90 ps | partition 40 pins over at SS, worst 0.125 ns (open); top 90 pins over at SS, worst 0.120 ns (open) | sign-off, runs 49 and 40 |
+| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 95.4%; top 77.0% (clk) and 51.1% (hclk) (open) | `make check-trunk-LEVEL`, runs 49 and 40 |
+| SLVT share | at most 28% | partition 1.2%, top 13.1% | `make check-vt-LEVEL`, runs 49 and 40 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 98.7% and 98.0% | `signoff run --only coverage` |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit d568735 |
 | mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors cannot change a port (chapter Testbench) | `signoff run --only mutants`, commit d568735 |
@@ -62,22 +62,25 @@ counter, which now counts every partition's report as the interface chapter
 states (a failing bench step).
 
 The outline is now 418.296 x 216.00 um, 1.94 to 1 with the long side north
-(it was 2.34 to 1). The partition on it (run 45) is routed clean to GDS with
-its clock trunk at 95.6% on M5 and M6, and its sign-off run passes 26 checks
-(setup +0.011 ns, hold +0.005 ns, routing, DRC, LVS, clocks, power) and fails
-two that are now listed in `signoff/pending`: 60 data pins over 90 ps at the
-slow corner behind the drain's beat registers (worst 0.162 ns), and a static
-drop of 0.793% on VSS against the partition's 0.75% on the taller outline. With
-them listed it ends `SIGNOFF OPEN ebu_partition: 27 passed; open: ir,
-electrical`. The
-partition on the earlier outline (run 42) was signed off (`SIGNOFF PASS
-ebu_partition: 27 passed`).
+(it was 2.34 to 1). The partition on it (run 49, M5 straps every 4.32 um) is
+routed clean to GDS with its clock trunk at 95.4% on M5 and M6, and its
+sign-off run passes 28 checks (setup +0.027 ns, hold +0.005 ns, static drop
+0.537% and 0.496%, routing, DRC, LVS, clocks, power) and leaves one open,
+listed in `signoff/pending`: 40 data pins over 90 ps at the slow corner
+(worst 0.125 ns), 16 of them inputs of the drain's gated subtrees' last-level
+buffers and 24 behind the drain's beat registers. It ends `SIGNOFF OPEN
+ebu_partition: 28 passed; open: electrical`. The partition on the earlier
+outline (run 42) was signed off (`SIGNOFF PASS ebu_partition: 27 passed`).
 
-The top on the new outline was placed and globally routed without overflow in
-run 44, with the partition's tree-stage views; its full run with the changed
-RTL and settings (wire length 45 um, slew margin 40% at the global route,
-hold margin 15 ps, leaf clock groups of at most 25 um, 25 ps of hold
-uncertainty at the partitions' clock pins) has not been made yet. The last
+The top on the new outline was taken through global routing in run 47 on run
+45's partition views (setup -0.072 ns, 94,838 cells, no overflow), with the
+changed RTL and settings (wire length 45 um, slew margin 40% at the global
+route, hold margin 15 ps, leaf clock groups of at most 25 um, 25 ps of hold
+uncertainty at the partitions' clock pins). Its detailed route did not
+converge (43,048 violations after three iterations, against 15,228 for run 40)
+and was stopped. After its global route the top had 94,838 cells against run
+40's 81,688, most of the difference from the slew repair at the 40% margin
+(runs/ebu_top_outline.rst). The last
 routed top, run 40 on the earlier outline, ended `SIGNOFF OPEN ebu_top: 26
 passed`, with these items open and listed in `signoff/pending`:
 
@@ -133,8 +136,10 @@ awk -F'\t' 'NR>1 {print $3"  "$1}' manifest.tsv | sha256sum -c
 The target was tried on copies of partition run 42 and top run 40, before
 the present outline: on run 42 the Liberty and LEF views were byte-identical
 to the flow's views that run 40's top sign-off read, and on both runs the
-SPEF matched the flow's `6_final.spef` except for its `*DATE` line. No view of
-the present outline has been written yet.
+SPEF matched the flow's `6_final.spef` except for its `*DATE` line. On the
+present outline, `make handoff-ebu_partition` wrote the partition's views of
+run 49 after its sign-off run, whose database, GDS and SDC it matched; the
+top's views have not been written on this outline.
 
 ## Layout of the repository
 
