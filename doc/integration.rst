@@ -278,8 +278,9 @@ the package and the chip grid up to the sites is the chip's.
      - static drop, ``VDD`` and ``VSS``
    * - partition, from its M6 pins to the cells
      - 0.75%, 5.25 mV
-     - 0.718% (sign-off, partition run 42, earlier outline); 0.793% on
-       ``VSS`` (sign-off, partition run 45, present outline, open)
+     - 0.718% (sign-off, partition run 42, earlier outline); 0.537% and
+       0.496% (sign-off, partition run 49, present outline, M5 straps every
+       4.32 um)
    * - top, from the bump sites to the partition pins and the top's cells
      - 2.25%, 15.75 mV
      - 1.59%, 1.46% (``make check-ir-ebu_top``, top run 40). The sign-off
@@ -313,8 +314,13 @@ Open items
 
 The block is not signed off. The measured figures in this chapter come from
 top run 40 and partition run 42, on the earlier outline of 454.152 x 194.40 um
-(2.34 to 1, outside the floorplan check's 1.9 to 2.1). The present outline has
-a floorplan and power grid, and no routed database or sign-off run yet.
+(2.34 to 1, outside the floorplan check's 1.9 to 2.1), unless named
+otherwise. On the present outline the partition is routed and its sign-off
+run (run 49) ends ``SIGNOFF OPEN ebu_partition`` with 28 checks passed and
+``electrical`` open: 40 data pins over 90 ps at the slow corner, the worst at
+0.125 ns, 16 of them inputs of the last-level buffers of the drain's gated
+subtrees. The top on the present outline has not been routed: its one
+detailed route (run 47) did not converge and was stopped.
 
 The sign-off run of top run 40 ends ``SIGNOFF OPEN ebu_top`` with 26 checks
 passed. These remain open (``signoff/pending``):
@@ -335,8 +341,8 @@ passed. These remain open (``signoff/pending``):
   in section Power draws that power at the V6 landings instead.
 
 The project's checks add three items. The clock trunk of the top has 77.0% of
-its ``clk`` wire (51.1% for ``hclk``) on M6 and M7, and the partition's trunk
-93.2% on M5 and M6, against 95%. The flat timing of both levels misses hold
+its ``clk`` wire (51.1% for ``hclk``) on M6 and M7 against 95%; the
+partition's trunk is at 95.4% on M5 and M6 (run 49). The flat timing of both levels misses hold
 by 2.0 ps at the fast corner into ``u_part2/chain_out_ready``, which sign-off
 passes at +10.25 ps, because the partition's timing model reads hold at its
 inputs about 12 ps better than flat timing. The top's SDC now keeps 15 ps

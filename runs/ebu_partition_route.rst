@@ -654,3 +654,21 @@ With the ``ir`` row gone, a second whole run ends:
 .. code-block:: text
 
    SIGNOFF OPEN ebu_partition (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Trunk layers of run 49 (``make check-trunk-ebu_partition``, excerpt of build/checks/ebu_partition/trunk_layers.rpt):
+
+.. code-block:: text
+
+   clock clk
+     560 tree nets, 100 of them trunk nets
+
+     layer   wire (um)   share
+     M2           26.7    0.7%
+     M3           77.4    2.0%
+     M4           74.7    1.9%
+     M5         1794.5   46.1%
+     M6         1916.4   49.3%
+     total      3889.7  100.0%
+
+     on M5, M6: 95.4% of 3889.7 um, 178.8 um off the trunk layers (at least 95.0%): pass
+
