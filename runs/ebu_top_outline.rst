@@ -134,9 +134,11 @@ converge and was stopped after 84 minutes, in its fourth iteration:
 The global route's layer usage is close to run 40's (M2 48.7% against 51.3%,
 M3 45.0% against 47.9%), but the top has 94,838 cells against 81,688 and its
 core is fuller (80.2% against 79.3% with the macros; the first slew repair of
-the global route stage alone added 6,880 buffers). The route was stopped before it wrote a
-violation report, so where the violations sit was not read; the column is the
-likely place. The top's settings of runs 46 and 47 (wire length
+the global route stage alone added 6,880 buffers). The router's report after its third
+iteration (``5_2_route_drc.rpt-2.rpt``, 32,722 markers read) puts them in the
+column: 29,807 between x = 30 and 90 um, 2,669 more within its 120 um, and 246
+in the rest of the die; 26,144 are on M2 to M4 (end-of-line keep-out 10,000,
+shorts 9,261, spacing 5,248). The top's settings of runs 46 and 47 (wire length
 45 um, a 40% slew margin at the global route) buy slew with cells the column
 cannot route; the next top run has to take cells out of the column (the slew
 margin at the global route back towards 20%, with the column's leaf-buffer
