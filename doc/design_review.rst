@@ -163,11 +163,13 @@ those of ``signoff run --only bench`` on the committed RTL.
        VSS against 2.25%. Its solver draws each partition's 54.5 mW at the
        middles of the partition's M6 pin straps (runs/ebu_top_grid.rst); the
        M8 and M9 straps are now 0.96 um every 3.0 um. On run 40 (routed clean)
-       sign-off reads 2.97% and 2.53% at a partition's middle: open, with a
-       ``tool:`` row in ``signoff/pending``. The own check that stands in,
-       ``make check-ir-ebu_top``, draws each partition's power at its V6
-       landings and passes at 1.58% and 1.46% (it failed on run 38 at 3.16%
-       and 2.61%).
+       sign-off read 2.97% and 2.53% at a partition's middle; sign-off 1.6d,
+       run again on the same inputs, reads 2.62% and 2.38% at the top's tag
+       SRAMs, so the row in ``signoff/pending`` is a plain open item, no longer
+       a ``tool:`` row. The project's own check, ``make check-ir-ebu_top``,
+       draws each partition's power at its V6 landings and reads 1.58% and
+       1.46% (it failed on run 38 at 3.16% and 2.61%); the difference from
+       sign-off at the same SRAMs has not been traced.
    * - DR-15
      - Sign-off judges the 40 ps clock slew at the typical corner only, where
        38 ps becomes about 56 ps at the slow corner.
@@ -239,7 +241,7 @@ those of ``signoff run --only bench`` on the committed RTL.
      - At bump sites 40 um apart the plan's estimate gave the top 1.5% to 3.2%, over its 2.25% share at the upper end, with the power of an 18,000-cell top.
      - medium
      - The estimate is replaced by runs. The spread feed over each 10 um pad is drawn in ``signoff/ebu_top.power.toml``.
-     - Run 40: stand-in 1.59% VDD, 1.46% VSS (sign-off's reading 2.97%, a ``tool:`` row). The new outline's figure comes from its routed run.
+     - Run 40: own check 1.59% VDD, 1.46% VSS; sign-off 1.6d 2.62% and 2.38% at the tag SRAMs (open). The new outline's figure comes from its routed run.
    * - R3-3
      - The 54,000-cell ceiling leaves 3,372 cells over the frozen top, and channel repeaters alone may take 1,400 if placed cells count.
      - low

@@ -334,11 +334,11 @@ passed. These remain open (``signoff/pending``):
   worst at 0.120 ns.
 - 7 register clock pins exceed 40 ps at the typical corner, the worst at
   71.3 ps (``l3_entry[3]``).
-- The sign-off drop check reads 2.97% on ``VDD`` and 2.53% on ``VSS`` at the
-  middle of ``u_part2``, against 2.25%. Its solver draws the current of each
-  partition at the middles of its M6 supply straps, which span the partition.
-  The figure therefore reflects the abstract rather than the grid. The check
-  in section Power draws that power at the V6 landings instead.
+- The sign-off drop check (version 1.6d) reads 2.62% on ``VDD`` and 2.38% on
+  ``VSS`` at the top's tag SRAMs, against 2.25% (the earlier version read
+  2.97% at the middle of ``u_part2``). The check in section Power, which
+  draws each partition's power at its V6 landings, reads 1.59% and 1.46% at
+  the same SRAMs; the difference has not been traced.
 
 The project's checks add three items. The clock trunk of the top has 77.0% of
 its ``clk`` wire (51.1% for ``hclk``) on M6 and M7 against 95%; the

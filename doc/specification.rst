@@ -890,19 +890,20 @@ tracks kept for the network on chip.
      - 0.537%, 0.496%
      - sign-off, partition run 49
    * - top, sign-off's solver
-     - 2.97%, 2.53%
-     - sign-off, top run 40 (open, see below)
+     - 2.62%, 2.38% (2.97% and 2.53% with the earlier sign-off version)
+     - sign-off 1.6d, top run 40 (open, see below)
    * - top, each partition's power at its V6 landings
      - 1.59%, 1.46%
      - ``make check-ir-ebu_top``, top run 40
 
-Sign-off's solver draws a hardened block's current at the middle of each of
-its supply pin shapes, and each partition's pins are M6 straps across its
-whole width, so the partition's current runs along M6 to the straps' middles.
-Its figure for the top is therefore a reading of the abstract, and the own
-check, which spreads each partition's power over the V6 arrays that join its
-pins to the top, stands in for it (``signoff/pending``). The two worst
-figures of the levels add to 2.31% on VDD and 2.18% on VSS, within 3%, on
+The earlier sign-off version drew a hardened block's current at the middle of
+each of its supply pin shapes and read its worst at a partition's middle;
+sign-off 1.6d, run again on run 40's inputs, reads 2.62% and 2.38% at the
+top's tag SRAMs in the column. The own check, which spreads each partition's
+power over the V6 arrays that join its pins to the top, reads 1.59% and 1.46%
+at the same SRAMs; the difference has not been traced, and the top's drop is
+open (``signoff/pending``). The own check's figures and the partition's
+add to 2.31% on VDD and 2.18% on VSS, within 3%, on
 the 454.152 x 194.40 um outline. On the present outline the partition's drop is
 met (run 49), and the top has not been routed to sign-off yet.
 

@@ -38,7 +38,7 @@ was made on the files of commit e75272f, the top's on the frozen RTL of commit
 | top size | at most 54,000 cells synthesized | 50,714 at flow synthesis (estimate 18,000) | commit d568735 |
 | outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 418.296 x 216.00 um, 1.94 to 1 (90,352 um2) | `make check-floorplan`, runs 49 and 44 |
 | DRC, LVS, antennas, routing | clean | partition clean; top clean on the earlier outline | sign-off, runs 49 and 40 |
-| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.537% VDD, 0.496% VSS (M5 straps every 4.32 um; 0.793% on VSS in run 45); top: sign-off 2.97% VDD and 2.53% VSS at a partition's middle (open, `tool:` row), the stand-in `make check-ir-ebu_top` 1.59% and 1.46% | sign-off, runs 49 and 40 |
+| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.537% VDD, 0.496% VSS (M5 straps every 4.32 um; 0.793% on VSS in run 45); top: sign-off 1.6d 2.62% VDD and 2.38% VSS at the tag SRAMs (open), the project's `make check-ir-ebu_top` 1.59% and 1.46% | sign-off, runs 49 and 40 |
 | clock slew | 40 ps | partition met; top: 7 register clock pins over 40 ps at TT, worst 71.3 ps (open) | sign-off, runs 49 and 40 |
 | data slew | 90 ps | partition 40 pins over at SS, worst 0.125 ns (open); top 90 pins over at SS, worst 0.120 ns (open) | sign-off, runs 49 and 40 |
 | trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 95.4%; top 77.0% (clk) and 51.1% (hclk) (open) | `make check-trunk-LEVEL`, runs 49 and 40 |
@@ -89,12 +89,14 @@ passed`, with these items open and listed in `signoff/pending`:
   the RTL; hold is met;
 - electrical: 90 data pins over 90 ps at SS, in four classes (runs/ebu_top_route.rst);
 - clocks: 7 register clock pins over 40 ps at TT on one leaf repair buffer;
-- ir: 2.97% on VDD against 2.25%. Sign-off's solver draws each partition's
-  power at the middles of its M6 supply straps, which span the partition, so
-  the row in `signoff/pending` starts with `tool:`; the project's own check
-  `make check-ir-ebu_top` (tests/ir_spread.tcl) stands in for it, drawing
-  each partition's power at the V6 arrays on its own pins, and passes at
-  1.59%.
+- ir: 2.62% on VDD and 2.38% on VSS against 2.25%, read by sign-off 1.6d on
+  run 40's unchanged inputs, the worst at the top's own tag SRAMs in the
+  column (the earlier sign-off version read 2.97% at a partition's middle,
+  which the row had put down to the check's treatment of the partitions'
+  pins). The row is now a plain open item: the project's own check `make
+  check-ir-ebu_top` (tests/ir_spread.tcl), which draws each partition's power
+  at the V6 arrays on its own pins, reads 1.59% with its worst at the same
+  SRAMs, and the difference has not been traced.
 
 The own checks add the top's trunk share (77.0% for clk, with pin access,
 delay-cell chains and clock-gate outputs as its causes) and the flat timing
