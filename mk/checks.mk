@@ -85,7 +85,7 @@ flat-timing-dry-run: build/ebu_top/3_place.odb build/ebu_partition/3_place.odb b
 	  sta -no_init -threads $(CHECK_THREADS) -exit tests/flat_timing.tcl)
 
 # The top's static drop with each partition's power drawn evenly at its supply landings
-# (tests/ir_spread.tcl), standing in for sign-off's ir check at the top (signoff/pending). It reads the
+# (tests/ir_spread.tcl), a second reading beside sign-off's ir check at the top (signoff/pending). It reads the
 # instance powers and the partition's power of the last whole sign-off run of each level.
 IR_POWER_TSV ?= build/signoff/ebu_top/power/instances.tsv
 IR_PARTITION_REPORT ?= build/signoff/ebu_partition/report.json

@@ -1,8 +1,10 @@
 # Static IR drop of the top with each hardened partition's power drawn evenly at its supply landings.
 #
-# This stands in for sign-off's ir check at the top (signoff/pending, ebu_top:ir). That check's solver
-# draws all of a hardened block's current at the middle of each of its supply pin shapes; a partition's
-# pins are M6 straps across its whole width, so its 54.5 mW all runs along M6 to the straps' middles.
+# A second reading beside sign-off's ir check at the top (signoff/pending, ebu_top:ir). The sign-off
+# version of runs 38 to 40 drew all of a hardened block's current at the middle of each of its supply
+# pin shapes; a partition's pins are M6 straps across its whole width, so its 54.5 mW all ran along M6
+# to the straps' middles. Sign-off 1.6d reads its worst at the top's tag SRAMs instead (run 40: 2.62%
+# against this check's 1.59% at the same SRAMs, not yet traced).
 # Here each partition's power is taken off the partition and drawn instead in equal parts at every V6
 # via array that stands on one of its M6 pin shapes (placed R0 or MX) and joins it to a top M7 strap, through a small load cell made for the run
 # (the database on disk is not changed). The top's own cells and SRAMs draw their power at their pins
