@@ -39,6 +39,86 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -repair_clock_nets {*}$tree_args
 
+# A branch net is a clock net between buffers. Where the tree builder leaves an H-tree's upper
+# levels unbuffered, one buffer drives every leaf buffer of a subtree: in partition run 49 each of
+# the drain's gated roots (a BUFx12f) drove sixteen BUFx16f over 35 x 25 um, whose inputs read up to
+# 125 ps at sign-off against the 90 ps data-slew limit. A level that sets clock_branch_spread has the
+# loads of each such net halved along their longer spread until no group spreads over that many um,
+# and each group gets a buffer of the driver's kind at its centre, so that every load gains the same
+# one stage. It is done here, before any route, so that the global route's trunk rule and clock
+# layers (flow/clock_rules.tcl, flow/grt.tcl) take the new nets too: split after the first global
+# route in run 48, their wire was routed incrementally on M4 and the trunk fell to 92.8% on its layers.
+proc branch_groups {loads spread} {
+    set xs [lsort -real [lmap load $loads { lindex $load 1 }]]
+    set ys [lsort -real [lmap load $loads { lindex $load 2 }]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $loads] < 2 || max($width, $height) <= $spread} {
+        return [list $loads]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [branch_groups [lrange $sorted 0 [expr {$half - 1}]] $spread] \
+        [branch_groups [lrange $sorted $half end] $spread]]
+}
+
+proc split_branch_nets {spread least} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set nets 0
+    set buffers 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set master [[$driver getInst] getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set loads {}
+                break
+            }
+            set box [$iterm getBBox]
+            lappend loads [list [$iterm getInst] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        }
+        if {[llength $loads] < $least} continue
+        set groups [branch_groups $loads $spread]
+        if {[llength $groups] < 2} continue
+        incr nets
+        foreach group $groups {
+            set x 0.0
+            set y 0.0
+            foreach load $group {
+                set x [expr {$x + [lindex $load 1] / [llength $group]}]
+                set y [expr {$y + [lindex $load 2] / [llength $group]}]
+            }
+            set name clkbuf_branch_[incr ::clock_branches]
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            set branch [odb::dbNet_create $block clknet_branch_$::clock_branches]
+            $branch setSigType CLOCK
+            [$buffer findITerm Y] connect $branch
+            foreach load $group {
+                set input [[lindex $load 0] findITerm A]
+                $input disconnect
+                $input connect $branch
+            }
+            incr buffers
+        }
+    }
+    puts "cts: $nets branch nets over $spread um split behind $buffers buffers"
+}
+set clock_branches 0
+if {[info exists clock_branch_spread]} {
+    split_branch_nets $clock_branch_spread $clock_branch_least
+}
+
 if {[llength $trunk_roots]} {
     set ::clock_tree_built 1
     read_constraints flow/sdc/$level.sdc

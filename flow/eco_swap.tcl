@@ -8,6 +8,8 @@
 # - A clock net whose loads see an edge slower than eco_clock_slew gets a faster driver (R, L, SL),
 #   and so does a data net whose loads see one slower than eco_data_slew.
 #   The split of a clock-gate root leaves the gate (ICGx1) driving both halves (run 27: 108.6 ps).
+# - While setup is under eco_swap_setup_target, the slowest untried stage of the worst path whose
+#   outputs keep eco_swap_hold_keep of hold gets a faster cell (R, L, SL).
 # - A hold endpoint under eco_swap_hold_target whose launching register has eco_swap_setup_keep of
 #   setup slack on its outputs before the swap gets a slower register (SL, L, R). The loop stops at the
 #   first endpoint that it cannot help.
@@ -115,6 +117,62 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 sta::delays_invalid
+
+# setup: while the worst setup slack is under eco_swap_setup_target, the stage of the worst path that
+# takes the longest and has not been tried goes to a faster threshold, provided that its outputs keep
+# at least eco_swap_hold_keep of hold. Partition run 50 (branch-split gated subtrees) ended its
+# detailed route at -0.6 ps on its own extraction and -1.3 ps at sign-off, on 8 port paths from
+# chain_in_valid through a chain of fanout buffers into chain_out_data[*].
+set setup_swaps 0
+set tried [dict create]
+if {[info exists eco_swap_setup_target]} {
+    while {$setup_swaps < $eco_swap_limit} {
+        set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -slack_max $eco_swap_setup_target] 0]
+        if {$path eq ""} break
+        set before [get_property $path slack]
+        set stages {}
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "output" \
+                    && ![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
+                lappend stages [list [expr {$arrival - $previous}] [sta::sta_to_db_inst $cell]]
+            }
+            set previous $arrival
+        }
+        unset path
+        set swapped 0
+        foreach stage [lsort -real -decreasing -index 0 $stages] {
+            set inst [lindex $stage 1]
+            if {[dict exists $tried [$inst getName]]} continue
+            dict set tried [$inst getName] 1
+            set faster [eco_vt_variant [$inst getMaster] 1]
+            if {$faster eq "NULL"} continue
+            set cell [get_cells [$inst getName]]
+            set hold [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $cell -filter "direction==output"] {
+                get_property $pin slack_min
+            }]]
+            if {$hold < $eco_swap_hold_keep} continue
+            set from [[$inst getMaster] getName]
+            replace_cell $cell [$faster getName]
+            sta::delays_invalid
+            if {[[$inst getMaster] getName] ne [$faster getName]} {
+                error "eco: [$inst getName] could not be swapped to [$faster getName]"
+            }
+            puts [format "eco: %s from %s to %s, its stage %.1f ps on a path at %.2f ps" [$inst getName] $from \
+                [$faster getName] [lindex $stage 0] $before]
+            lappend swaps [$inst getName] [$faster getName]
+            incr setup_swaps
+            set swapped 1
+            break
+        }
+        if {!$swapped} {
+            puts [format "eco: no stage left to swap on a setup path at %.2f ps" $before]
+            break
+        }
+    }
+}
 
 for {set i 0} {$i < $eco_swap_limit} {incr i} {
     # the path's figures are read at once: a path object does not outlive the next timing update

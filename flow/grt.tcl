@@ -254,6 +254,101 @@ delay_scan_inputs
 global_connect
 route_incremental
 
+# The last hold repair loads registers whose outputs are weak: in partition run 49, 24 of sign-off's
+# 40 slow pins were on nets of the drain's SDFHx1 beat registers, whose QN drives a hold buffer
+# 15 um away, and 71 pins were over the limit at the end of this stage. A slew repair at this point
+# adds buffers and wire that the next route detours (run 48: 168 slow pins after an incremental
+# route). Each driver whose net reads over the repair target on the route is instead given the next
+# stronger size of its kind, which adds no net, and the sized cells are legalized and routed again.
+proc data_slew_limit {} {
+    set file build/grade/$::level.sdc
+    set fh [open $file]
+    set text [read $fh]
+    close $fh
+    if {![regexp -line {^set_max_transition -data_path (\S+) } $text -> limit]} {
+        error "grt: no data-path transition limit in $file"
+    }
+    return $limit
+}
+
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![llength $pin]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# the next stronger size of a cell's kind at its threshold that the flow may use, or NULL
+proc stronger_size {master} {
+    if {![regexp {^(.*x)(\d+)(f?_ASAP7_75t_(?:R|L|SL))$} [$master getName] -> stem drive tail]} {
+        return NULL
+    }
+    for {set size [expr {$drive + 1}]} {$size <= 24} {incr size} {
+        set name $stem$size$tail
+        set other [[ord::get_db] findMaster $name]
+        if {$other eq "NULL" || ![llength [get_lib_cells -quiet */$name]]} continue
+        set barred 0
+        foreach pattern $::flow_dont_use {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {$barred} continue
+        set same 1
+        foreach mterm [$master getMTerms] {
+            if {[$other findMTerm [$mterm getName]] eq "NULL"} {
+                set same 0
+            }
+        }
+        if {$same} {
+            return $other
+        }
+    }
+    return NULL
+}
+
+proc upsize_slow_drivers {} {
+    set target [expr {[data_slew_limit] * (1 - $::route_repair_margin / 100.0)}]
+    set sized 0
+    set left 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set slew [net_slew $net]
+        while {$slew > $target} {
+            set stronger [stronger_size [$inst getMaster]]
+            if {$stronger eq "NULL"} {
+                incr left
+                break
+            }
+            replace_cell [get_cells [$inst getName]] [$stronger getName]
+            if {[[$inst getMaster] getName] ne [$stronger getName]} {
+                error "grt: [$inst getName] could not be sized to [$stronger getName]"
+            }
+            incr sized
+            set slew [net_slew $net]
+        }
+    }
+    puts [format "grt: %d drivers sized up for nets over %.1f ps, %d nets left over it at the largest size" $sized $target $left]
+    return $sized
+}
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+upsize_slow_drivers
+global_connect
+detailed_placement
+routed -end_incremental -allow_congestion -verbose
+
 # ASAP7 states no antenna rules, so a violation here means a changed technology file
 set antennas [check_antennas -report_file $build/reports/5_1_antennas.txt]
 if {$antennas} {

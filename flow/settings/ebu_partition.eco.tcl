@@ -20,4 +20,9 @@ set eco_swap_hold_target 5
 # corner (sign-off's limit is 90 ps)
 set eco_data_slew 85
 set eco_swap_setup_keep 80
+# a stage of the worst setup path goes to a faster threshold while setup is under this, in ps, if its
+# outputs keep this much hold (flow/eco_swap.tcl); sign-off read 0.7 ps less setup than this stage's
+# extraction in partition run 50
+set eco_swap_setup_target 3
+set eco_swap_hold_keep 10
 set eco_swap_limit 100

@@ -58,6 +58,11 @@ set cts_cluster_size 12
 set cts_cluster_diameter 20
 set cts_trunk_pitch 0
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
+# The drain's gated roots drove all sixteen leaf buffers of their subtrees over 35 x 25 um (run 49:
+# up to 125 ps at their inputs at sign-off). Branch nets of at least this many buffers are split
+# until no group spreads over this many um (flow/cts.tcl).
+set clock_branch_spread 20
+set clock_branch_least 8
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_slew_target 36
 set setup_margin 10

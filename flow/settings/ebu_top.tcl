@@ -67,6 +67,11 @@ set cts_delay_buffer BUFx4_ASAP7_75t_L
 # one delay buffer after another at the slow corner
 set cts_delay_step 30
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
+# The column's leaf buffers hang on branch nets of up to 18 buffers over up to 47 um (run 47's tree),
+# and 22 of their inputs read over 90 ps after the global route, up to 139 ps. Branch nets of at
+# least this many buffers are split until no group spreads over this many um (flow/cts.tcl).
+set clock_branch_spread 20
+set clock_branch_least 8
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_slew_target 36
 # at most this many slow register clock pins share one repair buffer after the global route (flow/grt.tcl)
@@ -81,8 +86,11 @@ set hold_delay_cell HB4xp67_ASAP7_75t_L
 
 # routing
 set routing_layers {M2 M7}
-# repairs slew to 54 ps on the global route's estimate, against 90 ps at 1.7 times that once extracted
-set route_repair_margin 40
+# Slew is repaired at the global route to 72 ps on its estimate. A 40% margin (54 ps, for the
+# extraction's 1.2 to 1.7 times the estimate in run 40) added 6,880 buffers in the stage's first
+# repair of run 47, whose column (94,838 cells against run 40's 81,688) then did not finish its
+# detailed route (43,048 violations after three iterations, 29,807 of them between x = 30 and 90 um).
+set route_repair_margin 20
 # The partition's adjustments left the column's middle short of tracks on every layer (run 21); these
 # leave detailed routing its margin on M2 and M3, where the cells' pins are. M6 and M7, the trunk
 # layers, keep all their tracks: with 0.1 on them a fresh global route of run 40 put 1,148 um of clk
