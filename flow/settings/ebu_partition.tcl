@@ -60,8 +60,12 @@ set cts_trunk_pitch 0
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 # The drain's gated roots drove all sixteen leaf buffers of their subtrees over 35 x 25 um (run 49:
 # up to 125 ps at their inputs at sign-off). Branch nets of at least this many buffers are split
-# until no group spreads over this many um (flow/cts.tcl).
-set clock_branch_spread 20
+# until no group spreads over this many um (flow/cts.tcl). At 20 um (runs 50 and 52: 20 nets behind
+# 72 buffers) no pin read over 72 ps on the global route, but the new nets' pin stubs took the trunk
+# to 95.0% of 4,361.2 um on M5 and M6 with 219.0 um off them, about 1 um short. At 30 um (run 53:
+# 18 nets behind 36 buffers) the trunk is 95.3% of 4,154.8 um, setup +0.037 ns, and sign-off's
+# slowest pin reads 84.6 ps.
+set clock_branch_spread 30
 set clock_branch_least 8
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_slew_target 36
