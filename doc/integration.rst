@@ -278,8 +278,8 @@ the package and the chip grid up to the sites is the chip's.
      - static drop, ``VDD`` and ``VSS``
    * - partition, from its M6 pins to the cells
      - 0.75%, 5.25 mV
-     - 0.718% (sign-off, partition run 42, earlier outline); 0.537% and
-       0.496% (sign-off, partition run 49, present outline, M5 straps every
+     - 0.718% (sign-off, partition run 42, earlier outline); 0.545% and
+       0.499% (sign-off, partition run 54, present outline, M5 straps every
        4.32 um)
    * - top, from the bump sites to the partition pins and the top's cells
      - 2.25%, 15.75 mV
@@ -315,12 +315,11 @@ Open items
 The block is not signed off. The measured figures in this chapter come from
 top run 40 and partition run 42, on the earlier outline of 454.152 x 194.40 um
 (2.34 to 1, outside the floorplan check's 1.9 to 2.1), unless named
-otherwise. On the present outline the partition is routed and its sign-off
-run (run 49) ends ``SIGNOFF OPEN ebu_partition`` with 28 checks passed and
-``electrical`` open: 40 data pins over 90 ps at the slow corner, the worst at
-0.125 ns, 16 of them inputs of the last-level buffers of the drain's gated
-subtrees. The top on the present outline has not been routed: its one
-detailed route (run 47) did not converge and was stopped.
+otherwise. On the present outline the partition is signed off: its sign-off
+run (run 54) ends ``SIGNOFF PASS ebu_partition`` with 28 checks passed (setup
++0.0355 ns, hold +0.0053 ns, slowest data pin 84.6 ps at the slow corner). The
+top on the present outline has not been routed: its detailed routes (runs 47
+and 51) did not converge and were stopped.
 
 The sign-off run of top run 40 ends ``SIGNOFF OPEN ebu_top`` with 26 checks
 passed. These remain open (``signoff/pending``):
@@ -342,7 +341,7 @@ passed. These remain open (``signoff/pending``):
 
 The project's checks add three items. The clock trunk of the top has 77.0% of
 its ``clk`` wire (51.1% for ``hclk``) on M6 and M7 against 95%; the
-partition's trunk is at 95.4% on M5 and M6 (run 49). The flat timing of both levels misses hold
+partition's trunk is at 95.3% on M5 and M6 (run 54). The flat timing of both levels misses hold
 by 2.0 ps at the fast corner into ``u_part2/chain_out_ready``, which sign-off
 passes at +10.25 ps, because the partition's timing model reads hold at its
 inputs about 12 ps better than flat timing. The top's SDC now keeps 15 ps

@@ -889,6 +889,9 @@ tracks kept for the network on chip.
    * - partition, 136.08 x 100.44 um, M5 straps every 4.32 um
      - 0.537%, 0.496%
      - sign-off, partition run 49
+   * - partition, the same grid, clock branch nets split (as built)
+     - 0.545%, 0.499%
+     - sign-off, partition run 54
    * - top, sign-off's solver
      - 2.62%, 2.38% (2.97% and 2.53% with the earlier sign-off version)
      - sign-off 1.6d, top run 40 (open, see below)
@@ -905,7 +908,7 @@ at the same SRAMs; the difference has not been traced, and the top's drop is
 open (``signoff/pending``). The own check's figures and the partition's
 add to 2.31% on VDD and 2.18% on VSS, within 3%, on
 the 454.152 x 194.40 um outline. On the present outline the partition's drop is
-met (run 49), and the top has not been routed to sign-off yet.
+met (runs 49 and 54), and the top has not been routed to sign-off yet.
 
 Long-life grade
 ---------------

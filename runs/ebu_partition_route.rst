@@ -672,3 +672,146 @@ Trunk layers of run 49 (``make check-trunk-ebu_partition``, excerpt of build/che
 
      on M5, M6: 95.4% of 3889.7 um, 178.8 um off the trunk layers (at least 95.0%): pass
 
+
+Runs 50 to 54: branch nets split at the tree stage, drivers sized after the last hold repair
+-------------------------------------------------------------------------------------------
+
+Run 49's 40 slow pins came in two classes (run 49 above). Both were read on
+run 49's databases before any change:
+
+- Each of the drain's sixteen gated subtrees had its root buffer (a BUFx12f)
+  drive all sixteen of its leaf buffers (BUFx16f) over 35 x 25 um: the tree
+  builder had left the H-tree's upper levels unbuffered. Run 48 had split
+  such nets after the first global route, and their wire was then routed
+  incrementally on M4.
+- A beat register's QN (SDFHx1) drove a gate beside it and a hold buffer
+  15 um away that the global route stage's last hold repair had placed at the
+  far load, after the stage's last slew repair.
+
+The flow now splits, at the tree stage and before any route, every clock net
+whose loads are at least ``clock_branch_least`` buffers spread over more than
+``clock_branch_spread`` um: the loads are halved along their longer spread until
+no group spreads further, and each group gets a buffer of the driver's kind at
+its centre (``flow/cts.tcl``, ``split_branch_nets``), so that the global
+route's trunk rule and clock layers take the new nets. After the global route
+stage's last hold repair, each driver whose net reads over the repair target
+(72 ps) is given the next stronger size of its kind, which adds no net
+(``flow/grt.tcl``, ``upsize_slow_drivers``).
+
+Run 50 ran these by hand in a worktree from run 49's placement (tree and
+global route on 4 threads, detailed route on 6). Run 52 is the same flow by
+``make`` from a clean build folder at commit 934b96d on 8 threads; its figures
+equal run 50's.
+
+.. code-block:: text
+
+   stage            setup WNS   hold WNS   cells    notes
+   clock tree       +0.050 ns   +0.003 ns  26,285   20 branch nets split behind 72 buffers
+   global route     -0.025 ns   +0.000 ns  27,621   overflow 0; 26 drivers sized up, 3 nets left at the largest size
+                                                    0 pins over 90 ps, 0 over 72 ps (run 49: 71 and 389)
+   detailed route   0 violations; setup -0.6 ps on the ECO's extraction
+   final            +0.010 ns   +0.005 ns  27,621   SLVT 1.2%
+
+Run 50's final database went to a whole sign-off run without ``--record``:
+``electrical`` passed every slew and capacitance item (nothing under the
+pending row), and ``slack`` failed by 1.3 ps of setup at SS on 8 port paths
+from ``chain_in_valid`` through a chain of fanout buffers into
+``chain_out_data[*]``. The split subtrees arrive a stage later, so the mean
+clock arrival that the port budgets count from rose, while the ungated
+``chain_out_data`` registers are clocked at 222 ps against a mean of 264 ps.
+The global route's estimate read these paths at -25 ps after the stage's last
+incremental route, which rerouted 3,997 nets round the sized cells; a setup
+repair on the stage's last full route (tried, not kept) changed nothing, since
+the paths met there.
+
+The ECO stage now swaps the slowest untried stage of the worst setup path to a
+faster threshold while setup is under ``eco_swap_setup_target`` (3 ps), if its
+outputs keep ``eco_swap_hold_keep`` (10 ps) of hold (``flow/eco_swap.tcl``). In
+runs 50 and 52 it swapped ``place4970`` (BUFx5, 53.1 ps) and ``_24401_`` (OA21x2)
+to SLVT, and took setup on the ECO's extraction from -0.6 ps to +9.8 ps.
+
+``signoff run signoff/ebu_partition.toml --record`` on run 52 (signoff 1.6d):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row ebu_partition:electrical: remove the row
+   SIGNOFF FAIL ebu_partition (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Trunk layers of run 52 (``make check-trunk-ebu_partition``): 95.0% of
+4,361.2 um on M5 and M6 with 219.0 um off them, which fails the check by about
+1 um (at least 95.0%; run 49: 95.4% of 3,889.7 um, 178.8 um off). The split
+added 70 trunk nets and 471.5 um of trunk wire, whose pin stubs put 40.2 um more
+on M2 to M4; the worst single net is ``clknet_4_6_0_u_slice.g_bypass[0].half_clk``
+with 12.0 um on M4.
+
+Run 53 split branch nets only where their loads spread over 30 um (by hand in
+a second worktree from run 52's placement, 4 threads): 18 nets behind 36
+buffers; the two bypass subtrees' roots (16 leaf buffers within 30 um) stay
+as built. A trial at 25 um was stopped in its detailed route to leave memory
+to the top's route and gave no figure.
+
+.. code-block:: text
+
+   stage            setup WNS   hold WNS   cells    notes
+   clock tree       +0.048 ns   +0.003 ns  26,534   18 branch nets split behind 36 buffers
+   global route     +0.023 ns   +0.006 ns  28,068   overflow 0; 28 drivers sized up, 4 nets left at the largest size
+                                                    0 pins over 90 ps, 24 over 72 ps (19 of them the bypass
+                                                    subtrees' leaf-buffer inputs, up to 82.4 ps)
+   detailed route   0 violations; setup +36.8 ps, hold +4.6 ps on the ECO's extraction
+   ECO              8 swaps: the bypass root clkbuf_0_u_slice.g_bypass[0].half_clk to SLVT (its loads
+                    81.6 ps, then 75.7 ps), one data driver to SLVT, six launching registers to RVT for hold
+   final            +0.037 ns   +0.005 ns  28,068
+
+Its trunk is 95.3% of 4,154.8 um on M5 and M6 with 195.9 um off them
+(passes), and a whole sign-off run without ``--record`` passed every check but
+``electrical``, which passed all its items and failed only on the pending row
+with nothing under it; the slowest pin was a data pin at 84.6 ps at SS. The
+flow takes 30 um (commit e36f205) and the pending row ``ebu_partition:electrical``
+is removed.
+
+Run 54 is that flow by ``make`` from run 52's synthesis in the first worktree
+(8 threads).
+Its figures equal run 53's at every stage (tree +0.048 ns and 26,534 cells,
+global route +0.023 ns and 28,068 cells, the same eight ECO swaps, final
++0.037 ns and +0.005 ns). With the ``ebu_partition:electrical`` row removed,
+``signoff run signoff/ebu_partition.toml --record`` (signoff 1.6d, on the
+files of commit e36f205):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed    slew/func/SS: 0 pins over; worst place5613/A 0.08457 ns (at most 0.09)
+   PASS  slack        36 of 36 items passed    setup +0.0355 ns, hold +0.0053 ns
+   PASS  clocks       10 of 10 items passed    clock slew 24.3 ps at TT; port skew 24.7 ps at SS
+   PASS  ir           2 of 2 items passed      VDD 0.54457%, VSS 0.49914% (at most 0.75%), at clkbuf_macro_7_1
+   PASS  power        54.283 mW
+   SIGNOFF PASS ebu_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks on run 54: ``make check-trunk-ebu_partition`` passes (95.3%,
+below), ``make check-vt-ebu_partition`` reads SLVT 1.3% (354 of 28,196
+cells), ``make check-floorplan-ebu_partition`` passes every item and ``make
+scan-sim-ebu_partition`` shifts all four chains of 1,010 flops without a wrong
+bit. ``make handoff-ebu_partition`` wrote the partition's views from run 54
+after that sign-off run. ``runs/ebu_partition_route.png`` is run 54's final
+layout.
+
+Trunk layers of run 54 (excerpt of build/checks/ebu_partition/trunk_layers.rpt):
+
+.. code-block:: text
+
+   clock clk
+     595 tree nets, 136 of them trunk nets
+
+     layer   wire (um)   share
+     M2           30.3    0.7%
+     M3           89.8    2.2%
+     M4           75.8    1.8%
+     M5         2044.1   49.2%
+     M6         1914.8   46.1%
+     total      4154.8  100.0%
+
+     on M5, M6: 95.3% of 4154.8 um, 195.9 um off the trunk layers (at least 95.0%): pass
+
+   worst trunk nets off the trunk layers (um): clknet_0_u_slice.g_bypass[0].half_clk 8.4 (of 75.5),
+   clknet_4_13__leaf_clk_regs 5.2, clknet_branch_16 5.1, clknet_branch_34 4.5, clknet_branch_32 4.2

@@ -143,3 +143,71 @@ shorts 9,261, spacing 5,248). The top's settings of runs 46 and 47 (wire length
 cannot route; the next top run has to take cells out of the column (the slew
 margin at the global route back towards 20%, with the column's leaf-buffer
 nets handled as branch nets) before its detailed route.
+
+Run 51: the top with a 20% slew margin and split branch nets
+------------------------------------------------------------
+
+Run 51 is the top on partition run 49's final views, with the global route's
+slew margin back at 20% (``route_repair_margin``) and the tree stage's branch
+split (``clock_branch_spread`` 20 um over at least 8 buffers, runs 50 to 54 of
+the partition). Placement and the tree stage ran by ``make`` (the tree stage
+took the split, copied in before it started), the global route by hand with
+``flow/grt.tcl`` of commit 934b96d (8 threads each).
+
+A global route trial on run 47's tree database with the 20% margin and the
+earlier ``flow/grt.tcl`` (7 threads) first showed the margin's effect: its
+first slew repair inserted 1,331 buffers in 731 nets (run 47: 6,880 in 3,659),
+and the stage ended with setup repaired and 89,126 cells (run 47: 94,838); the
+trial stopped at its end, before writing its database, when its script was
+changed under it.
+
+.. code-block:: text
+
+   stage          setup WNS   setup TNS   hold WNS   cells    area, um2 (util.)
+   place          +0.018 ns   0           -0.014 ns  77,088   11,466.5 (77.4%)
+   clock tree     +0.006 ns   0           +0.011 ns  86,532   12,928.1 (79.1%)   22 branch nets split behind 58 buffers
+   global route   -0.021 ns   -0.146 ns   +0.014 ns  88,915   13,246.1 (79.4%)   overflow 0 (47 minutes)
+
+   global route stage: first slew repair 1,266 violations, 1,330 buffers in 725 nets; leaf clock repair
+   232 nets, 469 buffers; setup repair 525 endpoints; hold repair 357 endpoints, 258 buffers; second
+   slew repair 164 buffers, 23 leaf nets; last hold repair 64 buffers; 50 drivers sized up, 8 nets left
+   at the largest size
+
+On the global route's estimate 21 pins read over 90 ps (55 over 72 ps), most
+of them loads of fanout-tree buffers (BUFx24) of the hash matrix that drive 22
+to 38 loads over 50 x 13 um at the column's north-west, whose drivers are
+already at the largest size.
+
+The detailed route (8 threads) did not converge and was stopped after three
+iterations, 68 minutes in, at 33.5 GB:
+
+.. code-block:: text
+
+   iteration   run 51 violations   run 47   run 40 (earlier outline)
+   0           66,054              71,338   46,148
+   1           38,108              42,576   16,767
+   2           38,259              43,048   15,228
+
+The router's report after iteration 2 (30,250 markers read) puts them in the
+column between x = 40 and 100 um and y = 100 and 180 um, on M2 (8,983), M3
+(8,611) and M4 (6,548); end-of-line keep-out, shorts and spacing lead. Cell
+density in 10 um bins of the column (cell area over row area, read from each
+database by a diagnostic script that is not part of the repository):
+
+.. code-block:: text
+
+   database                  column cells   share of rows   bins over 60%   over 70%
+   run 40, placement         65,137         46.3%           16              4
+   run 40, global route      73,015         52.8%           54              16
+   run 51, placement         69,214         46.0%           23              4
+   run 51, tree              77,007         51.7%           62              21
+   run 51, global route      79,264         53.1%           72              27
+
+The column holds about the same share of its rows as in run 40, but in 8.6%
+more cells, and 27 bins are over 70% against 16, in the middle of its upper
+half, where the violations are. Fewer cells alone (88,915 against run 47's
+94,838) did not make the route converge; the next top run has to lower the
+pin density of the column's upper middle before the detailed route (the
+placement's spread there, or room kept for the tree stage's and the repairs'
+buffers), judged by a density map and two router iterations before a full
+route.

@@ -607,3 +607,53 @@ paths.
      - 0 (router, DRC, LVS clean)
      - 3,944 (57.7%)
      - ``ebu_partition_route.rst``
+   * - 50
+     - partition from run 49's placement: clock branch nets split at the tree stage (20 um), drivers sized after the global route's last hold repair; by hand, 4 and 6 threads
+     - final, sign-off run without record: slack -1.3 ps (8 port paths), electrical met
+     - +0.010 (after the ECO's setup swaps; -0.001 before)
+     - 0
+     - +0.005
+     - 0
+     - 0 (router, DRC, LVS clean)
+     - 3,996 (57.4%)
+     - ``ebu_partition_route.rst``
+   * - 51
+     - top on partition run 49's views: slew margin 20% at the global route, branch nets split at the tree stage; place and tree by make, global route by hand
+     - global route; detailed route stopped after three iterations (38,259 violations after the third)
+     - -0.021
+     - -0.146
+     - +0.014
+     - 0
+     - not routed
+     - 13,246 (79.4%)
+     - ``ebu_top_outline.rst``
+   * - 52
+     - partition, run 50's flow by make at commit 934b96d, 8 threads
+     - final, sign-off run: FAIL only on the electrical row with nothing under it; trunk 95.0% (check fails by about 1 um)
+     - +0.010
+     - 0
+     - +0.005
+     - 0
+     - 0 (router, DRC, LVS clean)
+     - 3,996 (57.4%)
+     - ``ebu_partition_route.rst``
+   * - 53
+     - partition, branch nets split only over 30 um; by hand, 4 threads
+     - final, sign-off run without record: all met, the electrical row with nothing under it; trunk 95.3%
+     - +0.037
+     - 0
+     - +0.005
+     - 0
+     - 0 (router, DRC, LVS clean)
+     - 4,025 (57.6%)
+     - ``ebu_partition_route.rst``
+   * - 54
+     - partition, run 53's flow by make at commit e36f205, 8 threads
+     - final, sign-off run: PASS (28 passed); trunk 95.3%, SLVT 1.3%, scan shift and floorplan pass
+     - +0.0355
+     - 0
+     - +0.0053
+     - 0
+     - 0 (router, DRC, LVS clean)
+     - 4,025 (57.6%)
+     - ``ebu_partition_route.rst``

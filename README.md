@@ -8,8 +8,8 @@ port, and pools every bag in FP32 across four identical `ebu_partition`
 instances under `ebu_top`, each owning 16 of a row's 64 dimensions. Pooled
 vectors leave on a 512-bit AXI4-Stream, and configuration is a 32-bit
 AHB-Lite slave. The target is ASAP7 at 800 MHz for a seven-year long-life
-grade. The design is not signed off: on the present outline neither level
-passes sign-off yet (the partition did on the earlier one).
+grade. The design is not signed off: on the present outline the partition
+passes sign-off (run 54), and the top has not been routed.
 
 ![the top after routing](runs/ebu_top_route_run40.png)
 
@@ -17,32 +17,32 @@ The picture is `ebu_top` after detailed routing (run 40 of runs/runs.rst), on
 the earlier outline of 454.152 x 194.40 um: the top column in the west, the
 four partitions in two rows facing the central channel, the east strip with
 the pooled-vector pins. The present outline is 418.296 x 216.00 um (1.94 to
-1); its top has been taken through global routing (runs 44 and 47), and its
-one detailed route so far (run 47) did not converge and was stopped.
+1); its top has been taken through global routing (runs 44, 47 and 51), and
+its detailed routes (runs 47 and 51) did not converge and were stopped.
 
 ## Targets and results
 
-Partition figures are from run 49 on the present outline, top figures from run
+Partition figures are from run 54 on the present outline, top figures from run
 40, the last top routed, on the earlier outline. The partition's sign-off run
-was made on the files of commit e75272f, the top's on the frozen RTL of commit
+was made on the files of commit e36f205, the top's on the frozen RTL of commit
 5d01209, before the two RTL changes and the new settings described below.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.027 ns; top -0.074 ns, 426 endpoints (open) | sign-off, runs 49 and 40 |
-| hold at FF | met | partition +0.005 ns; top +0.0003 ns; flat -2.0 ps into a partition's input (open) | sign-off, runs 49 and 40; `make flat-timing` on run 40 with run 42's partition |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.0355 ns; top -0.074 ns, 426 endpoints (open) | sign-off, runs 54 and 40 |
+| hold at FF | met | partition +0.0053 ns; top +0.0003 ns; flat -2.0 ps into a partition's input (open) | sign-off, runs 54 and 40; `make flat-timing` on run 40 with run 42's partition |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
-| partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 52.4% placed, 57.7% routed | run 49 |
+| partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 52.4% placed, 57.6% routed | run 54 |
 | top size | at most 54,000 cells synthesized | 50,714 at flow synthesis (estimate 18,000) | commit d568735 |
-| outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 418.296 x 216.00 um, 1.94 to 1 (90,352 um2) | `make check-floorplan`, runs 49 and 44 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean on the earlier outline | sign-off, runs 49 and 40 |
-| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.537% VDD, 0.496% VSS (M5 straps every 4.32 um; 0.793% on VSS in run 45); top: sign-off 1.6d 2.62% VDD and 2.38% VSS at the tag SRAMs (open), the project's `make check-ir-ebu_top` 1.59% and 1.46% | sign-off, runs 49 and 40 |
-| clock slew | 40 ps | partition met; top: 7 register clock pins over 40 ps at TT, worst 71.3 ps (open) | sign-off, runs 49 and 40 |
-| data slew | 90 ps | partition 40 pins over at SS, worst 0.125 ns (open); top 90 pins over at SS, worst 0.120 ns (open) | sign-off, runs 49 and 40 |
-| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 95.4%; top 77.0% (clk) and 51.1% (hclk) (open) | `make check-trunk-LEVEL`, runs 49 and 40 |
-| SLVT share | at most 28% | partition 1.2%, top 13.1% | `make check-vt-LEVEL`, runs 49 and 40 |
+| outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 418.296 x 216.00 um, 1.94 to 1 (90,352 um2) | `make check-floorplan`, runs 54 and 44 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean on the earlier outline | sign-off, runs 54 and 40 |
+| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.545% VDD, 0.499% VSS (M5 straps every 4.32 um; 0.793% on VSS in run 45); top: sign-off 1.6d 2.62% VDD and 2.38% VSS at the tag SRAMs (open), the project's `make check-ir-ebu_top` 1.59% and 1.46% | sign-off, runs 54 and 40 |
+| clock slew | 40 ps | partition met, worst 24.3 ps at TT; top: 7 register clock pins over 40 ps at TT, worst 71.3 ps (open) | sign-off, runs 54 and 40 |
+| data slew | 90 ps | partition met, worst 84.6 ps at SS; top 90 pins over at SS, worst 0.120 ns (open) | sign-off, runs 54 and 40 |
+| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 95.3%; top 77.0% (clk) and 51.1% (hclk) (open) | `make check-trunk-LEVEL`, runs 54 and 40 |
+| SLVT share | at most 28% | partition 1.3%, top 13.1% | `make check-vt-LEVEL`, runs 54 and 40 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 98.7% and 98.0% | `signoff run --only coverage` |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit d568735 |
 | mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors cannot change a port (chapter Testbench) | `signoff run --only mutants`, commit d568735 |
@@ -62,25 +62,29 @@ counter, which now counts every partition's report as the interface chapter
 states (a failing bench step).
 
 The outline is now 418.296 x 216.00 um, 1.94 to 1 with the long side north
-(it was 2.34 to 1). The partition on it (run 49, M5 straps every 4.32 um) is
-routed clean to GDS with its clock trunk at 95.4% on M5 and M6, and its
-sign-off run passes 28 checks (setup +0.027 ns, hold +0.005 ns, static drop
-0.537% and 0.496%, routing, DRC, LVS, clocks, power) and leaves one open,
-listed in `signoff/pending`: 40 data pins over 90 ps at the slow corner
-(worst 0.125 ns), 16 of them inputs of the drain's gated subtrees' last-level
-buffers and 24 behind the drain's beat registers. It ends `SIGNOFF OPEN
-ebu_partition: 28 passed; open: electrical`. The partition on the earlier
-outline (run 42) was signed off (`SIGNOFF PASS ebu_partition: 27 passed`).
+(it was 2.34 to 1). The partition on it (run 54, by `make` at commit
+e36f205) is routed clean to GDS and signed off: `SIGNOFF PASS ebu_partition:
+28 passed` (setup +0.0355 ns, hold +0.0053 ns, slowest data pin 84.6 ps at SS,
+static drop 0.545% and 0.499%, routing, DRC, LVS, clocks, power 54.28 mW).
+Its clock trunk is at 95.3% on M5 and M6, SLVT 1.3%, and its floorplan and
+scan shift checks pass. Run 49's 40 slow pins were closed at their causes: the
+tree stage now splits clock branch nets whose buffer loads spread over 30 um
+(the drain's gated roots each drove sixteen leaf buffers), and the global
+route stage sizes up drivers whose nets its last hold repair left slow, in
+place of another slew repair (runs/ebu_partition_route.rst, runs 50 to 54).
 
-The top on the new outline was taken through global routing in run 47 on run
-45's partition views (setup -0.072 ns, 94,838 cells, no overflow), with the
-changed RTL and settings (wire length 45 um, slew margin 40% at the global
-route, hold margin 15 ps, leaf clock groups of at most 25 um, 25 ps of hold
-uncertainty at the partitions' clock pins). Its detailed route did not
-converge (43,048 violations after three iterations, against 15,228 for run 40)
-and was stopped. After its global route the top had 94,838 cells against run
-40's 81,688, most of the difference from the slew repair at the 40% margin
-(runs/ebu_top_outline.rst). The last
+The top on the new outline was taken through global routing twice, with the
+changed RTL and settings (wire length 45 um, hold margin 15 ps, leaf clock
+groups of at most 25 um, 25 ps of hold uncertainty at the partitions' clock
+pins). Run 47 (slew margin 40% at the global route, run 45's partition views)
+ended its global route at -0.072 ns with 94,838 cells; run 51 (margin 20%,
+split branch nets, run 49's partition views) at -0.021 ns with 88,915 cells,
+both without overflow. Neither detailed route converged (run 51: 66,054,
+38,108 and 38,259 violations after iterations 0 to 2, against run 40's
+46,148, 16,767 and 15,228), and both were stopped. Run 51's violations lie in
+the middle of the column's upper half, where 27 of its 10 um bins are over 70%
+full against 16 in run 40 (runs/ebu_top_outline.rst); fewer cells alone did
+not make the route converge. The last
 routed top, run 40 on the earlier outline, ended `SIGNOFF OPEN ebu_top: 26
 passed`, with these items open and listed in `signoff/pending`:
 
@@ -140,7 +144,7 @@ the present outline: on run 42 the Liberty and LEF views were byte-identical
 to the flow's views that run 40's top sign-off read, and on both runs the
 SPEF matched the flow's `6_final.spef` except for its `*DATE` line. On the
 present outline, `make handoff-ebu_partition` wrote the partition's views of
-run 49 after its sign-off run, whose database, GDS and SDC it matched; the
+run 54 after its sign-off run, whose database, GDS and SDC it matched; the
 top's views have not been written on this outline.
 
 ## Layout of the repository
