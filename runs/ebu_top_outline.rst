@@ -211,3 +211,50 @@ pin density of the column's upper middle before the detailed route (the
 placement's spread there, or room kept for the tree stage's and the repairs'
 buffers), judged by a density map and two router iterations before a full
 route.
+
+The cells in the window x = 40 to 100 um, y = 100 to 180 um of run 51's global
+route database, by the prefix of their names (the same window of run 40's
+database lies on a column 10 um wider and 22 um shorter, so it compares only
+roughly):
+
+.. code-block:: text
+
+   kind                                     run 51            run 40
+   logic from synthesis (_*)                9,973  1,103.9    9,746  1,057.1 um2
+   registers and named cells                1,662    609.4    1,809    662.0
+   wire* (slew and capacitance repair)      5,622    451.4    3,926    355.9
+   gain* (fanout trees at placement)        2,451    406.3    2,098    353.5
+   max_length* (45 um wire limit)             964     83.8      444     49.6
+   load_slew*                                 920     78.9    1,016     96.0
+   hold*                                      578     58.8      259     25.6
+   rebuffer*, clone* (timing repair)          148     14.0      204     19.6
+   clock buffers of every kind                718    166.4      592    143.6
+   all                                     23,036  2,973     20,094  2,763
+
+The repair buffers of long wires (``wire*`` and ``max_length*``, 6,586 against
+4,370) make most of the difference; the 45 um wire limit that run 40's slow
+pins brought in, and the column's greater height, are the likely causes, not
+yet tried apart.
+
+Top trunk rule trials on run 47's tree database
+-----------------------------------------------
+
+Two first global routes of run 47's tree database (settings of run 51, a
+diagnostic script outside the repository, 2 threads each) measured the clk
+trunk's guides by layer (each guide's length less its width):
+
+.. code-block:: text
+
+   rule on the trunk nets        first global route                        trunk guides on M6 and M7
+   none (the flow)               ended after 2 extra iterations, 1 minute   92.9% of 12,468 um (M4 3.0%, M5 4.0%); hclk 100%
+   default width and spacing     still removing overflow in its 41st        not measured
+                                 extra iteration after about 9 minutes,
+                                 stopped
+
+A first trial with the tree builder's double-spacing rule (the partition's
+trunk rule, 1,682 nets) was also still in its first route after 20 minutes
+and was stopped, as in runs 28 and 40. With a rule of either spacing the
+top's first global route had not ended when stopped, so the rule has not
+served the top; without it the guides already hold 92.9% on M6 and M7, and
+run 40 lost the rest in the detailed route's pin access, delay-cell chains and
+clock-gate outputs (``ebu_top_route.rst``).
