@@ -258,3 +258,27 @@ top's first global route had not ended when stopped, so the rule has not
 served the top; without it the guides already hold 92.9% on M6 and M7, and
 run 40 lost the rest in the detailed route's pin access, delay-cell chains and
 clock-gate outputs (``ebu_top_route.rst``).
+
+Run 55: placement with a 60 um wire limit (trial)
+-------------------------------------------------
+
+Run 55 is run 51's floorplan and placement by hand in a worktree with the
+top's wire limit at 60 um (run 40's value) instead of 45 um, on the same
+partition views, to see whether the limit fills the column's upper middle.
+Cell density in the column after placement (cell area over row area, 10 um
+bins, the same diagnostic script):
+
+.. code-block:: text
+
+   database                                   cells    column   bins over 60%   over 70%   window x 40-100, y 100-180
+   run 51, placement (45 um)                  77,088   46.0%    23              4          55.8% (21,143 cells)
+   run 55, placement (60 um)                  75,282   45.7%    21              3          55.1% (20,332 cells)
+   run 55, then an incremental global
+   placement at the same density              75,282   45.8%    18              2          55.1%
+
+Setup after placement is +0.015 ns (run 51: +0.018 ns). The limit accounts for
+about 1,800 of the placement's cells and little of the window's fill, and an
+incremental global placement after the repair does not spread the window: it
+is about 55% full from placement on, against 46% for the column, so the
+column's upper middle needs room kept for it at the global placement, not a
+lower wire limit alone.

@@ -657,3 +657,13 @@ paths.
      - 0 (router, DRC, LVS clean)
      - 4,025 (57.6%)
      - ``ebu_partition_route.rst``
+   * - 55
+     - top trial: run 51's placement with a 60 um wire limit, by hand; then an incremental global placement
+     - place
+     - +0.015
+     - 0
+     - -0.014
+     - 
+     - not routed
+     - 11,387 (77.3%)
+     - ``ebu_top_outline.rst``
