@@ -275,8 +275,13 @@ bins, the same diagnostic script):
    run 55, placement (60 um)                  75,282   45.7%    21              3          55.1% (20,332 cells)
    run 55, then an incremental global
    placement at the same density              75,282   45.8%    18              2          55.1%
+   run 51, tree stage                         86,532   51.7%    62              21         60.5% (22,365 cells)
+   run 55, tree stage (from its placement,
+   without the incremental placement)         84,513   51.3%    58              20         59.6% (21,442 cells)
 
-Setup after placement is +0.015 ns (run 51: +0.018 ns). The limit accounts for
+Setup after placement is +0.015 ns (run 51: +0.018 ns), and after the tree
+stage +0.012 ns setup and +0.012 ns hold (run 51: +0.006 and +0.011 ns), with
+23 branch nets split behind 57 buffers. The limit accounts for
 about 1,800 of the placement's cells and little of the window's fill, and an
 incremental global placement after the repair does not spread the window: it
 is about 55% full from placement on, against 46% for the column, so the

@@ -658,12 +658,12 @@ paths.
      - 4,025 (57.6%)
      - ``ebu_partition_route.rst``
    * - 55
-     - top trial: run 51's placement with a 60 um wire limit, by hand; then an incremental global placement
-     - place
-     - +0.015
+     - top trial: run 51's placement with a 60 um wire limit, by hand; then an incremental global placement, and the tree stage from the placement
+     - clock tree
+     - +0.012
      - 0
-     - -0.014
+     - +0.012
      - 
      - not routed
-     - 11,387 (77.3%)
+     - 12,825 (78.9%)
      - ``ebu_top_outline.rst``
