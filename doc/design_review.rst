@@ -4,11 +4,15 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Rows DR-1 to
 DR-15 come from that review, rows R2-1 to R2-6 from a second review of the
-changed plan, and rows R3-1 to R3-12 from a review of the changed floorplan
+changed plan, rows R3-1 to R3-12 from a review of the changed floorplan
 (the 418.296 x 216.00 um outline), given the requirements and the plan's
-floorplan, memories, power and port budget sections. That review was made
-while the partition's first placement on the new outline ran, and before any
-detailed route on it. Each adopted fix is part of the chapter Specification. A test or
+floorplan, memories, power and port budget sections, and rows R4-1 to R4-11
+from a review of the widened top column (the 434.280 x 216.00 um outline),
+given the requirements, the specification, the constraints and integration
+chapters and the top's flow settings. The R3 review was made while the
+partition's first placement on its outline ran, and the R4 review while the
+top's first placement on its outline ran, each before any detailed route on
+it. Each adopted fix is part of the chapter Specification. A test or
 run marked planned has not been written or run yet. The bench results are
 those of ``signoff run --only bench`` on the committed RTL.
 
@@ -292,3 +296,58 @@ those of ``signoff run --only bench`` on the committed RTL.
      - low
      - Replaced by sign-off's power figures: 54.5 mW a partition, 268.4 mW in all.
      - Sign-off's power check, partition run 42 and top run 40.
+   * - R4-1
+     - The wider column alone does not empty the column's middle: the spread after the first repair still stops at 0.52, at which the 120 um column's middle (run 57, 51.5%) did not route.
+     - medium
+     - The spread density goes to 0.47 on the 136 um column.
+     - Run 58 at 0.52: middle 50.1%, 21 bins over 60%. Trial at 0.47: 46.3%, 3 bins. Run 59 by make: RUN59_PLACE.
+   * - R4-2
+     - The die is 93,805 um2 against the 90,500 um2 goal, 3.7% over.
+     - medium
+     - Kept, since the 120 um column did not route in runs 47, 51 and 57. The miss is listed in ``signoff/pending`` and the targets table. Fewer read ports in the miss queue would take the column back and are not done.
+     - Sign-off's goals check (open).
+   * - R4-3
+     - The integration notes added the project's own drop check for the top to a partition figure from the earlier outline, 2.31% in all, while sign-off read 2.62% for the top alone (run 40), which with the partition's 0.545% is 3.17%.
+     - medium
+     - The table gives sign-off's figures where they exist and marks the total over 3%. The drop on the new die is measured on the routed top.
+     - RUN59_IR
+   * - R4-4
+     - A pad that covers 0.17 um of a 0.96 um strap still feeds it, which gives 240 feed points a rail where a centre-line rule gives 216.
+     - low
+     - Kept and stated in the integration notes: a strap is fed where any part of its width lies under the pad.
+     - None needed.
+   * - R4-5
+     - The partition width row did not follow from its own numbers (135.05 um of core rounds to 136.944 um, and the next step after 136.08 um is 136.512 um).
+     - low
+     - Restated: beside the 120 um column the die-area goal allowed at most 136.43 um, and 136.08 um is the widest block-grid step below it.
+     - None needed.
+   * - R4-6
+     - The floorplan text still called the column one of the same area, and quoted areas rounded from rounded edges.
+     - low
+     - Rewritten; areas from the exact edges (25,728, 29,146 and 25,039 um2).
+     - None needed.
+   * - R4-7
+     - The documents named different runs as the failed routes of the 120 um column.
+     - low
+     - Runs 47, 51 and 57 on the 418.296 um outline everywhere.
+     - None needed.
+   * - R4-8
+     - With 64 spread bins the bins grow with the die, to 6.8 x 3.3 um.
+     - low
+     - The settings give the bin size on this die. The count stays at 64, at which the trial and run 59 were judged.
+     - None needed.
+   * - R4-9
+     - The as-built table gave the top's cells at RTL freeze, 50,628.
+     - low
+     - The table gives 50,714, the present synthesis.
+     - None needed.
+   * - R4-10
+     - The ``mem_`` pins were placed 30.8 um east of the fill buffer in one chapter and 4 um in the other.
+     - low
+     - Restated: over 30.72 um from 4 um east of the fill buffer.
+     - ``make check-floorplan``.
+   * - R4-11
+     - The die-area goal had no row among the targets and checks.
+     - low
+     - Row added, read by sign-off's goals check.
+     - None needed.

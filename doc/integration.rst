@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-``ebu_top`` is a hard block of 418.296 x 216.00 um (ratio 1.94 to 1), placed
+``ebu_top`` is a hard block of 434.280 x 216.00 um (ratio 2.01 to 1), placed
 with its long side north, once at each HBM stack's network-on-chip port. It
 takes sample indices from the index DMA and its configuration from the
 AHB-Lite fabric on the west edge, reads rows from the network on chip on the
 north edge and sends pooled vectors to the dense MLP engine on the east edge.
 Port names and the register map are given in the chapter Interface.
 
-A top column of 120.3 x 213.8 um lies along the west edge, and the four
+A top column of 136.3 x 213.8 um lies along the west edge, and the four
 ``ebu_partition`` instances (136.08 x 100.44 um each) sit east of it in two
 rows of two on either side of a central channel. The outline is derived in
 the chapter Specification, section Floorplan.
@@ -88,7 +88,7 @@ power grid only, over the whole die. Every third M7 track is left free for the
 chip's network on chip. The reserved tracks are the first track of the die's
 M7 grid at the west edge (centre at x = 0.016 um) and every third track after
 it, 0.192 um apart on the 0.064 um M7 pitch, each 0.032 um wide and running
-the full height of the die. The present outline has 2,179 of them. The top
+the full height of the die. The present outline has 2,262 of them. The top
 routes no wire and places no via on them, and puts its M7 power straps in the
 two free tracks of one group every 2.88 um. Over the block the chip may use
 the reserved M7 tracks only.
@@ -254,18 +254,19 @@ Power
 The block's supply pins are its M9 straps, which run north to south over the
 core (y 1.07 to 214.93 um on the present outline). ``VDD`` and ``VSS`` straps
 are 0.96 um wide and 0.5 um apart, and a pair repeats every 3.0 um. The
-present grid database has 138 ``VDD`` and 139 ``VSS`` straps, the first
+present grid database has 144 ``VDD`` and 144 ``VSS`` straps, the first
 ``VSS`` strap with its west edge at x = 1.35 um and the first ``VDD`` strap at
 x = 2.81 um. M8 carries straps of the same size from west to east.
 
 The drop in the top grid is computed with bump sites 40 um apart per rail on
 a grid centred over the die, the two rails alternating every 20 um in x.
-On the present die ``VSS`` sites lie at x = 9.148 + 40i um and ``VDD`` sites
-at x = 29.148 + 40i um, both at y = 8.0 + 40j um from the die's south-west
+On the present die ``VSS`` sites lie at x = 7.140 + 40i um and ``VDD`` sites
+at x = 27.140 + 40i um, both at y = 8.0 + 40j um from the die's south-west
 corner, wherever the whole pad lies over the die. Each site is a pad 10 um
-across, fed on every M9 strap of its rail that the pad covers, at the site's
-y. This gives 60 ``VDD`` and 66 ``VSS`` sites and 222 and 246 feed points
-(``signoff/ebu_top.power.toml``, written by ``make power-sources``). The chip
+across, fed on every M9 strap of its rail that the pad covers in whole or in
+part, at the site's y. This gives 66 ``VDD`` and 66 ``VSS`` sites and 240
+feed points on each rail (``signoff/ebu_top.power.toml``, written by ``make
+power-sources``). The chip
 team must confirm the pitch, the pad size and the block's position under the
 bump array, because the drop in the top grid depends on all three. The drop in
 the package and the chip grid up to the sites is the chip's.

@@ -544,7 +544,7 @@ the slow corner, and a stage that ends at a macro input about 1,090 ps.
 Floorplan
 ---------
 
-The die is 418.296 um by 216.00 um, a ratio of 1.94 to 1, long side north. The
+The die is 434.280 um by 216.00 um, a ratio of 2.01 to 1, long side north. The
 partitions sit in two rows of two, east of a top column. The south row is
 mirrored about the x axis (MX), so that both rows face a central horizontal
 channel.
@@ -575,8 +575,8 @@ channel.
        their SRAM pairs, register files toward the channel, drain chain
        across the middle, clock pin at the middle of the channel edge
    * - top column
-     - 120.3 x 213.8 um
-     - fill buffer at the north edge under ``mem_``, ingress queue at the
+     - 136.3 x 213.8 um
+     - fill buffer at the north edge beside ``mem_``, ingress queue at the
        west edge beside ``idx_``, tags and miss queue beside the channel
        mouth (three below it and two above, so that the mouth stays open),
        ``hclk`` logic
@@ -639,13 +639,19 @@ widened to 108 um and then to 130 um, since at 108 um its middle overflowed
 the global route where the miss queue and the tag pipeline meet the central
 channel (runs 21 and 22 of the run table). That die, 454.152 by 194.40 um,
 had a ratio of 2.34 to 1 (runs 1 to 42). The outline below brings it back to
-about 2:1 with squarer partitions at the same utilization and a taller,
-narrower column of the same area. On this outline the top's detailed route
-has not yet converged (runs 51 and 57 of the run table): the miss queue's 64
-entries, held in flops and read through eight one-hot read ports, need more
-wire in the column's middle than its tracks give. A second spread of the
-repaired placement (run 57) confined the router's violations to that area
-without removing them; the miss queue's read ports are the open item.
+about 2:1 with squarer partitions at the same utilization and a taller
+column. On the first such outline (418.296 by
+216.00 um, a 120 um column) the top's detailed route did not converge (runs
+51 and 57 of the run table): the miss queue's 64 entries, held in flops and
+read through eight one-hot read ports, need more wire in the column's middle
+than its tracks give. A second spread of the repaired placement (run 57)
+confined the router's violations to that area without removing them. After
+the tree stage that column held 92,242 cells in 25,728 um2, where run 40's
+column, which routed clean, held 81,688 in 25,039 um2. The column is
+therefore widened to 136 um, which gives it run 40's cells per um2 and costs
+the die 3.7% over the specification's 90,500 um2 (a missed goal, listed as
+open). Fewer read ports in the miss queue would take the column back; that
+is not done.
 
 .. list-table::
    :header-rows: 1
@@ -669,25 +675,28 @@ without removing them; the miss queue's read ports are the open item.
        the 38 um of chain pins along each side edge fit within it.
      - 100.44 um (core 98.28 um)
    * - partition width
-     - 13,273 / 98.28 = 135.1 um of core. With 1.08 um margins this is
-       rounded down to the top's 0.432 um block grid, since the next step
-       (137.376 um) would bring the outline to 13,798 um2 against the goal
-       of 13,800 um2. The north edge needs four SRAM pairs of
-       2 x 8.93 + 7.0 um, 99.4 um.
-     - 136.08 um (core 133.92 um), 52.4% utilization, outline 13,668 um2
+     - 13,273 / 98.28 = 135.1 um of core, 137.2 um with its 1.08 um
+       margins. Beside the 120 um column of runs 44 to 57 the die-area goal
+       allowed at most 136.43 um per partition, and 136.08 um is the widest
+       step of the top's 0.432 um block grid below it. The north edge needs
+       four SRAM pairs of 2 x 8.93 + 7.0 um, 99.4 um.
+     - 136.08 um (core 133.92 um, 13,162 um2), 52.4% utilization, outline
+       13,668 um2
    * - die height
      - 1.08 margin + 1.08 row offset + 2 x 100.44 + 11.88 central channel
        + 1.08 margin
      - 216.00 um
    * - die width
      - 1.9 to 2.1 times the height is 410.4 to 453.6 um, and the 90,500 um2
-       goal allows at most 419.0 um. Column edge at 121.392 um (120 um of
+       goal allows at most 419.0 um. Column edge at 137.376 um (136 um of
        column on the block grid) + 2 x 136.08 + 11.664 vertical channel +
-       12.0 east strip + 1.08 margin
-     - 418.296 um, ratio 1.94 to 1, 90,352 um2
+       12.0 east strip + 1.08 margin. The 120 um column of runs 44 to 57
+       (418.296 um, 90,352 um2) did not route.
+     - 434.280 um, ratio 2.01 to 1, 93,805 um2 (3.7% over the goal)
    * - top column
-     - 120.3 x 213.8 um, against 130.2 x 192.2 um in run 40
-     - 25,720 um2 (run 40: 25,030 um2)
+     - 136.296 x 213.84 um, against 130.248 x 192.24 um in run 40 and
+       120.312 x 213.84 um in runs 44 to 57
+     - 29,146 um2 (run 40: 25,039 um2, runs 44 to 57: 25,728 um2)
 
 .. list-table::
    :header-rows: 1
@@ -700,16 +709,16 @@ without removing them; the miss queue's read ports are the open item.
      - 18,154
    * - top cells, partitions not counted
      - 18,000
-     - 50,628
+     - 50,714
    * - partition outline
      - about 140 x 87 um
      - 136.08 x 100.44 um
    * - top column
      - about 60 x 190 um
-     - 120.3 x 213.8 um
+     - 136.3 x 213.8 um
    * - die
      - about 370 x 190 um
-     - 418.296 x 216.00 um, 1.94 to 1
+     - 434.280 x 216.00 um, 2.01 to 1
 
 Channels and buses
 ~~~~~~~~~~~~~~~~~~
@@ -731,7 +740,8 @@ the south chain on the lower half as ``pool_tdata[511:256]``. Neither bus
 crosses the other in the east strip, and none crosses a partition on M7.
 
 The north edge over the top column carries the 321 ``mem_`` pins on every
-second M5 track (0.096 um), 30.8 um east of the fill buffer. This is the
+second M5 track (0.096 um), over 30.72 um from 4 um east of the fill buffer
+(x 39.324 to 70.044 um). This is the
 densest pin edge of the top. Each partition's channel edge carries its 345
 ``cmd_``, ``sts_``, clock, reset, identity and scan pins on every second M5
 track as well, over 33.6 um of the middle third (45.4 um) of its 136.08 um
@@ -991,6 +1001,9 @@ The README carries the measured figures, each with the run that gave it.
      - about 2:1, long side north, partitions at 52%, channels at most 12 um,
        pin edges, macro orientation and keep-outs, M7 reservation
      - ``make check-floorplan``
+   * - die area
+     - at most 13,800 um2 for a partition and 90,500 um2 for the die
+     - sign-off's goals check at each level
    * - grade
      - derates and transitions in the SDC as read
      - ``make check-grade``
@@ -1030,5 +1043,5 @@ run fails the replays of 64 samples in two partitions each, and
 ``PARITY_COUNT`` rose by 64, one for each failing command, where the chapter
 Interface counts one for each partition's report, 128. The dispatcher now
 passes the number of reporting partitions to the register, which adds it and
-saturates. The outline changed in the same round, to 418.296 by 216.00 um
-(section Floorplan).
+saturates. The outline changed in the same round, to 418.296 by 216.00 um,
+and later to 434.280 by 216.00 um (section Floorplan).

@@ -446,3 +446,56 @@ shown never to pick in the same cycle sharing one pick, to be checked in the
 control chapter's terms first), or the entry array as a register-file macro.
 Synthesis already drops the fields that a port does not use. None of this is
 done yet, and it needs the bench and the mutant runs again.
+
+Runs 58 and 59: the top column widened to 136 um
+------------------------------------------------
+
+After the tree stage, run 57's 120 um column held 92,242 cells in 25,728 um2,
+while run 40's 130 um column on the earlier outline held 81,688 in 25,039 um2
+and routed clean. The column is widened to 136 um
+(``flow/settings/ebu_top.tcl``), for a die of 434.280 x 216.00 um, 2.01 to 1
+and 93,805 um2, 3.7% over the specification's 90,500 um2 (``ebu_top:goals`` in
+``signoff/pending``). The partitions are unchanged and sit 16 um further east.
+
+Run 58 (``make ebu_top-grt`` with the rest of the flow unchanged, 8 threads)
+was judged at placement and stopped in the tree stage. The window used for
+runs 56 and 57 (x 40 to 100 um, y 100 to 180 um) was hardly emptier, since
+the spread after the first repair still stops at 0.52, and setup read -0.124
+ns:
+
+.. code-block:: text
+
+   Startpoint: pool_tready (input port clocked by clk)
+   Endpoint: credit_return$_SDFF_PN0_
+                           560.00  560.00 ^ input external delay
+     ... wire13685 to wire13660, 26 repeaters   1311.29   data arrival time
+                                                -123.91   slack (VIOLATED)
+
+The placement for wire length had put ``credit_return`` (the output block's
+credit register, whose one load is ``u_dispatch.credit_back``) beside that
+load at (108.5, 51.3) um, 382 um from ``pool_tready`` on the east edge, so
+the whole crossing fell into the 690 ps that the port's budget leaves. In run
+57 the same register had landed nearer the east edge by chance. The global
+placement stage (``flow/gpl.tcl``) now moves every register that an input
+port reaches through logic alone, and that lies more than
+``place_port_reach`` (100 um for the top) from its port, beside the port; in
+this placement that is ``credit_return`` alone (a diagnostic walk of every
+input port found no other register over 100 um from its port). The placement
+stage then legalizes it and buffers the other half of the crossing, which has
+the whole cycle. Two trials from the same global placement at six threads,
+both with the move, set the spread's density:
+
+.. code-block:: text
+
+   placement                        cells    column   window   bins over 60%   over 70%   setup, ns
+   run 57, 120 um column, 0.52      83,473   48.8%    51.5%     8              0          +0.001
+   run 58, 136 um, 0.52             83,267   46.4%    50.1%    21              0          -0.124
+   trial, 136 um, move, 0.52        83,419   46.3%    50.0%    19              0          -0.089
+   trial, 136 um, move, 0.47        84,178   43.8%    46.3%     3              0          -0.010
+   run 59 (make), move, 0.47        84,178   43.8%    46.3%     3              0          -0.010
+
+Run 59 is ``make ebu_top-grt`` with the move and a spread density of 0.47, and
+its placement repeats the second trial exactly. Its worst paths after
+placement are the miss queue's CAM match into ``cam_entry`` (-0.010 ns) and
+the drain command's bag registers (-0.009 ns).
+

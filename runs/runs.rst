@@ -687,3 +687,24 @@ paths.
      - not routed clean
      - 13,882 (80.1%)
      - ``ebu_top_outline.rst``
+   * - 58
+     - top by make on a 136 um column (die 434.280 x 216.00 um), run 57's flow
+     - placement; stopped in the tree stage (the input-port register credit_return had been placed 382 um from its port)
+     - -0.124
+     - -0.398
+     - -0.017
+     - 
+     - not routed
+     - 12,261
+     - ``ebu_top_outline.rst``
+   * - 59
+     - top by make: run 58 with input-port registers moved beside their ports after the global placement and the spread at 0.47
+     - placement
+     - -0.010
+     - -0.089
+     - -0.018
+     - 
+     - not routed
+     - 12,362
+     - ``ebu_top_outline.rst``
+

@@ -1,10 +1,14 @@
 # floorplan
-# The column holds 50,628 cells at synthesis, against the plan's estimate of 18,000. At 108 um wide and
+# The column holds 50,714 cells at synthesis, against the plan's estimate of 18,000. At 108 um wide and
 # 192 um tall its middle, where the miss queue and the tag pipeline meet the central channel,
 # overflowed the global route by 6,270 at placement (run 21), and by 98 at 130 um with the lower
 # density and adjustments below (run 22). With the partitions at 136.08 x 100.44 um the column is
-# 214 um tall, so 120 um gives it about the area of run 40's 130 um, and the die is 418.296 x 216.0 um.
-set column_width 120.0
+# 214 um tall, so 120 um gave it about the area of run 40's 130 um, and the die was 418.296 x 216.0 um.
+# That column did not route (runs 51 and 57): after the tree stage it held 92,242 cells, 54.3% of its
+# rows, against run 40's 81,688 cells in about the same area, which routed clean. At 136 um it has
+# the cells per um2 of run 40's column; the die is then 434.3 x 216.0 um, 2.01 to 1, and 3.7% over
+# the specification's 90,500 um2 (signoff/pending).
+set column_width 136.0
 set channel_width 12.0
 set east_strip_width 12.0
 set core_margin 1.08
@@ -37,6 +41,8 @@ set place_timing_driven 0
 # run 21, without the blockages, put cells in the central channel.
 set place_density 0.40
 set asynchronous_inputs {rst_n hrst_n}
+# input-port registers farther than this from their port are moved beside it (flow/gpl.tcl)
+set place_port_reach 100
 set place_padding 1
 set macro_orientations {R0 MY MX}
 set place_flop_sizing 0
@@ -53,11 +59,13 @@ set repair_margin 10
 # The global placement leaves the column's upper middle (x 40 to 100 um, y 100 to 180 um) as full as
 # the rest, 34%, but the repair then fills it to 56% against 46% for the column (run 56): the miss
 # queue's entry enables and key broadcasts run there, 13 to 37 loads over 40 um a net. The repaired
-# placement is spread on 6.5 x 3.4 um bins to this density (flow/place.tcl); in run 57 the window
-# then read 51.5% with 8 of the column's 10 um bins over 60% (against 20) and none over 70%, for
-# 6,400 more cells; the timing repair started from -0.774 ns against -0.823 ns and ended at
-# +0.001 ns against +0.015 ns.
-set place_spread_density 0.52
+# placement is spread on 64 x 64 bins (6.8 x 3.3 um on this die) to this density (flow/place.tcl).
+# In run 57, at 0.52 on the 120 um column, the window then read 51.5% with 8 of the column's 10 um
+# bins over 60% (against 20) and none over 70%, for 6,400 more cells, and the timing repair ended at
+# +0.001 ns against +0.015 ns. On the 136 um column 0.52 left the window at 50.1% with 21 bins over
+# 60% (run 58); 0.47 uses the wider column, for 46.3% and 3 bins, and ended at -0.010 ns (trial at
+# six threads, runs/ebu_top_outline.rst).
+set place_spread_density 0.47
 set place_spread_bins 64
 set place_spread_overflow 0.05
 
