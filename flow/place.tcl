@@ -29,9 +29,36 @@ global_connect
 # global placer runs again from the repaired placement, on coarse bins, with that target. It first
 # pulls the cells together and then spreads them out again, so every area moves (run 57 on the top:
 # 0.6 um on average, wire length 4% lower at the end); the repairs after it see the spread placement.
+# Cells east of the westmost partition (the channels' repeaters and the east strip) stay where the
+# repair put them: spread with the column at 0.47, they left their routes and crossed the central
+# channel's cut 1.75 times per signal, and the global route of run 59 overflowed there.
 if {[info exists place_spread_density] && $place_spread_density ne ""} {
+    set block [ord::get_db_block]
+    set blocks_west {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && ![file exists $platform/lef/[$master getName].lef]} {
+            lappend blocks_west [lindex [$inst getLocation] 0]
+        }
+    }
+    set held {}
+    if {[llength $blocks_west]} {
+        set edge [tcl::mathfunc::min {*}$blocks_west]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isCore] == 0 || [$inst isFixed]} continue
+            if {[lindex [$inst getLocation] 0] >= $edge} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
+        }
+    }
+    puts "place: [llength $held] cells held in place for the spread"
     global_placement -skip_initial_place -bin_grid_count $place_spread_bins \
         -density $place_spread_density -overflow $place_spread_overflow
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     global_connect
 }
 

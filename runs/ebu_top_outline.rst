@@ -499,3 +499,48 @@ its placement repeats the second trial exactly. Its worst paths after
 placement are the miss queue's CAM match into ``cam_entry`` (-0.010 ns) and
 the drain command's bag registers (-0.009 ns).
 
+Run 59's tree stage took 1 hour 21 minutes (its setup repair ran its 2,000
+iterations) and ended at -0.032 ns setup (TNS -0.129 ns, worst at
+``u_out.south_word[255]`` and a clock gate's enable) and +0.010 ns hold, with
+92,860 cells. The column's fill after it is lower than run 57's:
+
+.. code-block:: text
+
+   tree stage        cells    column   window   bins over 60%   over 70%   setup, ns   hold, ns
+   run 57            92,242   54.3%    56.4%    56              17         +0.005      +0.011
+   run 59            92,860   48.7%    50.5%    41               6         -0.032      +0.010
+
+Its global route then failed: overflow 29,669 after the router's 50 extra
+iterations (1 hour 29 minutes), where run 57's route had none after one. A
+diagnostic route of the same database without extra iterations read 10,449
+(M2 4,558, M4 3,682, M6 1,900), against 641 for run 57's tree database, and
+its congestion report puts 9,222 of its 10,357 located overflows in the central channel's western
+half (x 140 to 220 um, y 100 to 120 um). There the horizontal layers carry
+the command bus from the column's mouth to the partitions' channel edges. The
+bus itself has not grown: 350 signals cross the channel at x = 170 um against
+338 at the same place in run 57 (x = 154 um). The number of nets crossing,
+however, rose from 422 to 616. Tracing ``u_part2/cmd_fill_data[100]`` back to
+its source shows why. In run 57 the tree ran as one wire into the channel
+and split at x = 143 um. In run 59 it splits at (119, 126) um, still in the
+column, and two repeater chains then run side by side through the channel.
+The spread after the first repair moves every cell, the channel's repeaters
+too, and so it moves the branch points. Counted after each trial placement
+(nets crossing x = 170 um within the channel):
+
+.. code-block:: text
+
+   placement (all from run 59's global placement)      crossings   window   bins > 60% / > 70%   setup, ns   cells
+   run 59, spread 0.47                                 616         46.3%     3 / 0              -0.010      84,178
+   trial, spread 0.52                                  651         50.0%    19 / 0              -0.089      83,419
+   trial, no spread                                    403         52.9%    16 / 3              +0.006      75,542
+   trial, spread 0.47, cells east of the partitions'   403         44.9%    16 / 0              -0.055      83,412
+   west edge held in place                                                                       (TNS -8.24)
+   run 57's global placement, run 57 (120 um column)   422         51.5%     8 / 0              +0.001      83,473
+
+Holding the channel's and the east strip's cells in place during the spread
+(8,021 cells) keeps the crossings at their unspread count and still empties
+the column's middle, at a cost in setup after the placement's repair. The
+placement stage now does so (``flow/place.tcl``). Both trials without the
+extra crossings were taken through the tree stage and the global route at
+six threads, to choose between them on the route.
+

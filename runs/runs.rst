@@ -699,11 +699,11 @@ paths.
      - ``ebu_top_outline.rst``
    * - 59
      - top by make: run 58 with input-port registers moved beside their ports after the global placement and the spread at 0.47
-     - placement
-     - -0.010
+     - global route failed: overflow 29,669 in and around the central channel's western half (the spread had moved the command bus's branch points into the column); tree stage -0.032 ns, +0.010 ns
+     - -0.010 (placement)
      - -0.089
      - -0.018
-     - 
+     - 29,669
      - not routed
      - 12,362
      - ``ebu_top_outline.rst``

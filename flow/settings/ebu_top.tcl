@@ -63,8 +63,10 @@ set repair_margin 10
 # In run 57, at 0.52 on the 120 um column, the window then read 51.5% with 8 of the column's 10 um
 # bins over 60% (against 20) and none over 70%, for 6,400 more cells, and the timing repair ended at
 # +0.001 ns against +0.015 ns. On the 136 um column 0.52 left the window at 50.1% with 21 bins over
-# 60% (run 58); 0.47 uses the wider column, for 46.3% and 3 bins, and ended at -0.010 ns (trial at
-# six threads, runs/ebu_top_outline.rst).
+# 60% (run 58), and 0.47 at 46.3% with 3 (run 59), but both moved the command bus's branch points
+# into the column, and run 59's global route overflowed in the central channel. With the cells east
+# of the partitions' west edge held in place, 0.47 leaves the window at 44.9% and the channel as
+# before, for -0.055 ns after the placement's repair (trial, runs/ebu_top_outline.rst).
 set place_spread_density 0.47
 set place_spread_bins 64
 set place_spread_overflow 0.05
