@@ -319,8 +319,12 @@ top run 40 and partition run 42, on the earlier outline of 454.152 x 194.40 um
 otherwise. On the present outline the partition is signed off: its sign-off
 run (run 54) ends ``SIGNOFF PASS ebu_partition`` with 28 checks passed (setup
 +0.0355 ns, hold +0.0053 ns, slowest data pin 84.6 ps at the slow corner). The
-top on the present outline has not been routed: its detailed routes (runs 47
-and 51) did not converge and were stopped.
+top has not been routed on either 2:1 outline. On the 418.296 x 216.00 um
+outline its detailed routes (runs 47, 51 and 57) did not converge in the
+column's middle. On the present outline, with the column 16 um wider, the
+die is 3.7% over the 90,500 um2 goal, and the first global route (run 59)
+overflowed in the central channel (the run records give the cause and the
+fix).
 
 The sign-off run of top run 40 ends ``SIGNOFF OPEN ebu_top`` with 26 checks
 passed. These remain open (``signoff/pending``):

@@ -447,6 +447,27 @@ control chapter's terms first), or the entry array as a register-file macro.
 Synthesis already drops the fields that a port does not use. None of this is
 done yet, and it needs the bench and the mutant runs again.
 
+The miss queue's read ports, measured
+-------------------------------------
+
+Before widening the column, the read ports were measured. A standalone
+synthesis of ``ebu_miss_queue`` alone into two-input gates (Yosys, outside
+the flow) gives 46,866 cells, about 6,150 of them flops. Forcing one port's
+result to zero removes, with the logic behind it: the staging read 8,696
+cells, the CAM compare 5,692, the key read 3,965, the list read 2,390, the
+send read 1,880, the action read 1,618, the release read 1,165, the leave
+read 1,043, the arrive read 896 and the choice read 886. A prototype that lets
+the refetch send and the release share the staging read, drops the staging
+read of the list's tail, and reads the parity failure count through the
+staging word read saved 2,960 cells (6.3%). It passed the bench, coverage,
+mutants, ``make latency`` and ``make check-release-pick`` on a copy of the
+repository, but it is not cycle-exact, and two-sample bags fell from 241 to
+235 rows per 1,000 cycles. Putting the parity target on the same read as
+well broke the hit-latency limit (17 cycles) and was dropped. The only
+cycle-exact candidate found, one priority tree in place of two, added cells.
+None of this is in the RTL. A 6% smaller queue would not have made the 120
+um column route, so the column was widened instead.
+
 Runs 58 and 59: the top column widened to 136 um
 ------------------------------------------------
 

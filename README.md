@@ -16,9 +16,12 @@ passes sign-off (run 54), and the top has not been routed.
 The picture is `ebu_top` after detailed routing (run 40 of runs/runs.rst), on
 the earlier outline of 454.152 x 194.40 um: the top column in the west, the
 four partitions in two rows facing the central channel, the east strip with
-the pooled-vector pins. The present outline is 418.296 x 216.00 um (1.94 to
-1); its top has been taken through global routing (runs 44, 47 and 51), and
-its detailed routes (runs 47 and 51) did not converge and were stopped.
+the pooled-vector pins. The present outline is 434.280 x 216.00 um (2.01 to
+1, 93,805 um2, 3.7% over the specification's 90,500 um2). On the 418.296 um
+outline before it the top's detailed routes (runs 47, 51 and 57) did not
+converge in the column's middle, so the column was widened from 120 to 136
+um; the top has been placed and taken through the tree stage on it (run 59),
+and its first global route overflowed in the central channel.
 
 ## Targets and results
 
@@ -36,7 +39,7 @@ was made on the files of commit e36f205, the top's on the frozen RTL of commit
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
 | partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 52.4% placed, 57.6% routed | run 54 |
 | top size | at most 54,000 cells synthesized | 50,714 at flow synthesis (estimate 18,000) | commit d568735 |
-| outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 418.296 x 216.00 um, 1.94 to 1 (90,352 um2) | `make check-floorplan`, runs 54 and 44 |
+| outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 434.280 x 216.00 um, 2.01 to 1 (93,805 um2, over the goal: open) | `make check-floorplan`, runs 54 and 59 |
 | DRC, LVS, antennas, routing | clean | partition clean; top clean on the earlier outline | sign-off, runs 54 and 40 |
 | static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.545% VDD, 0.499% VSS (M5 straps every 4.32 um; 0.793% on VSS in run 45); top: sign-off 1.6d 2.62% VDD and 2.38% VSS at the tag SRAMs (open), the project's `make check-ir-ebu_top` 1.59% and 1.46% | sign-off, runs 54 and 40 |
 | clock slew | 40 ps | partition met, worst 24.3 ps at TT; top: 7 register clock pins over 40 ps at TT, worst 71.3 ps (open) | sign-off, runs 54 and 40 |
@@ -61,36 +64,36 @@ off the tag SRAMs' addresses (run 40's sign-off report), and the parity
 counter, which now counts every partition's report as the interface chapter
 states (a failing bench step).
 
-The outline is now 418.296 x 216.00 um, 1.94 to 1 with the long side north
-(it was 2.34 to 1). The partition on it (run 54, by `make` at commit
-e36f205) is routed clean to GDS and signed off: `SIGNOFF PASS ebu_partition:
-28 passed` (setup +0.0355 ns, hold +0.0053 ns, slowest data pin 84.6 ps at SS,
-static drop 0.545% and 0.499%, routing, DRC, LVS, clocks, power 54.28 mW).
-Its clock trunk is at 95.3% on M5 and M6, SLVT 1.3%, and its floorplan and
-scan shift checks pass. Run 49's 40 slow pins were closed at their causes: the
-tree stage now splits clock branch nets whose buffer loads spread over 30 um
-(the drain's gated roots each drove sixteen leaf buffers), and the global
-route stage sizes up drivers whose nets its last hold repair left slow, in
-place of another slew repair (runs/ebu_partition_route.rst, runs 50 to 54).
+The outline is now 434.280 x 216.00 um, 2.01 to 1 with the long side north
+(it was 2.34 to 1, then 1.94 to 1 with a narrower top column). The partition
+(run 54, by `make` at commit e36f205) is routed clean to GDS and signed off:
+`SIGNOFF PASS ebu_partition: 28 passed` (setup +0.0355 ns, hold +0.0053 ns,
+slowest data pin 84.6 ps at SS, static drop 0.545% and 0.499%, routing, DRC,
+LVS, clocks, power 54.28 mW). Its clock trunk is at 95.3% on M5 and M6, SLVT
+1.3%, and its floorplan and scan shift checks pass. Run 49's 40 slow pins were
+closed at their causes: the tree stage now splits clock branch nets whose
+buffer loads spread over 30 um (the drain's gated roots each drove sixteen
+leaf buffers), and the global route stage sizes up drivers whose nets its last
+hold repair left slow, in place of another slew repair
+(runs/ebu_partition_route.rst, runs 50 to 54).
 
-The top on the new outline has not yet routed clean. Runs 47 and 51 ended
-their global routes without overflow (-0.072 ns and -0.021 ns) and their
-detailed routes did not converge (run 51: 38,259 violations after three
-iterations, against run 40's 15,228), in the middle of the column's upper
-half. Run 56 traced the fill there to the placement's repair (the global
-placement leaves that window 34% full, as the rest of the column; the repair
-takes it to 56% against 46%) and its wire demand to the miss queue's 64
-entries, held in flops and read through eight one-hot read ports (its 64
-payload words through three more). The
-placement stage now spreads the repaired placement once more before
-legalization (run 57: window 51.5%, no 10 um bin over 70% against 4, for
-6,400 more cells). Run 57's global route ended without overflow at -0.065 ns,
-and its detailed route went from 65,437 violations to 30,967, 31,422, 14,470,
-11,345 and 9,995 in iterations 0 to 5 and to 5,038 in iteration 10, those
-after iteration 4 almost all in
-the miss queue's area (x 20 to 100 um, y 100 to 160 um); runs/ebu_top_outline.rst
-has the trials and the figures. The fix it points to is in the miss queue's
-RTL (fewer read ports, or the entries in a register-file macro), not yet made. The last
+The top has not been routed on a 2:1 outline. With a 120 um column (418.296
+um die) its detailed routes did not converge (runs 47, 51 and 57; run 57 had
+5,038 violations after ten iterations, almost all in the column's middle).
+The column's wire comes from the miss queue's 64 flop entries, read through
+eight one-hot read ports; a measured study of those ports found about 6% of
+the queue's logic removable, at a loss of throughput, so the column was
+widened to 136 um instead, and the die is now 3.7% over its area goal (open in
+`signoff/pending`). On the wider column (runs 58 and 59) the placement stage
+moves input-port registers beside their ports (the credit register had been
+placed 382 um from `pool_tready`), and its spread of the repaired placement
+leaves the column's middle at 46% against run 57's 51.5%. Run 59's tree stage
+ended at -0.032 ns and +0.010 ns with that middle at 50.5% (run 57: 56.4%),
+but its global route overflowed in the central channel, because the spread
+had also moved the command bus's repeaters and split its trees in the column
+(616 nets crossing the channel against 422). The spread now holds the cells
+east of the partitions in place (403 crossings); runs/ebu_top_outline.rst has
+the runs, the trials and the figures. The last
 routed top, run 40 on the earlier outline, ended `SIGNOFF OPEN ebu_top: 26
 passed`, with these items open and listed in `signoff/pending`:
 
