@@ -565,3 +565,46 @@ placement stage now does so (``flow/place.tcl``). Both trials without the
 extra crossings were taken through the tree stage and the global route at
 six threads, to choose between them on the route.
 
+Run 60 and the trial without the spread
+---------------------------------------
+
+Run 60 is ``make ebu_top-grt`` with the committed placement stage (the
+spread holding the cells east of the partitions' west edge), 8 threads; its
+placement repeats the trial above exactly. The trial without any spread was
+taken through the tree stage and the global route at six threads, by hand
+from run 59's global placement:
+
+.. code-block:: text
+
+   tree stage                 cells    column   window   bins > 60% / > 70%   setup, ns (TNS)     hold, ns
+   run 57 (120 um column)     92,242   54.3%    56.4%    56 / 17              +0.005              +0.011
+   run 59, spread 0.47        92,860   48.7%    50.5%    41 /  6              -0.032 (-0.129)     +0.010
+   run 60, spread, held       91,725   48.2%    49.0%    48 /  7              -0.086 (-14.049)    +0.009
+   trial, no spread           84,325   46.3%    56.8%    43 / 11              +0.013              -0.031
+
+The trial's first global route ended without overflow after two extra
+iterations (1 minute 13 seconds), so the central channel carries the bus
+again once its repeaters stay on their routes. Run 60's global route was
+stopped unfinished at the end of this session. Neither has been detail
+routed. The choice between them is the open question: the spread keeps the
+column's middle near 49%, where the 120 um column never went below 56% after
+its tree stage, but it costs setup (run 60's worst paths are the CAM match
+into ``u_miss_queue.cam_entry`` and the entries' own state, -0.05 to -0.09
+ns); without it, timing is met after the tree stage but the middle is as
+full as run 57's, which did not route.
+
+Run 60's placement (``make ebu_top-picture``, ``ebu_top_place_run60.png``)
+shows why it lost setup: the column is laid out in vertical stripes of dense
+and sparse rows, about 13 um apart, which the spread with 8,021 cells held
+produced and the repair could not undo. Run 59's spread without the hold
+left no such stripes.
+
+.. image:: ebu_top_place_run60.png
+   :alt: run 60's placement density, the column in the west in vertical stripes, the four partitions east of it
+
+The top's settings now leave the spread off (``flow/settings/ebu_top.tcl``),
+which is the trial's configuration: setup met after the tree stage, the
+central channel routed without overflow, the column's middle at 56.8%. The
+holding code stays in the placement stage for a level that spreads. Whether
+the column's middle routes at that fill on the wider column is what the next
+detailed route has to show.

@@ -707,4 +707,24 @@ paths.
      - not routed
      - 12,362
      - ``ebu_top_outline.rst``
+   * - 60
+     - top by make: run 59's flow with the spread holding the cells east of the partitions' west edge (403 nets across the central channel against 616)
+     - tree stage; global route stopped unfinished at the end of the session
+     - -0.086 (tree stage)
+     - -14.049
+     - +0.009
+     - 
+     - not routed
+     - 12,241 (placement)
+     - ``ebu_top_outline.rst``
+   * - 60a
+     - top trial by hand, six threads: run 59's global placement without the spread
+     - global route (first route without overflow)
+     - +0.013 (tree stage)
+     - 0
+     - -0.031
+     - 0
+     - not routed
+     - 
+     - ``ebu_top_outline.rst``
 

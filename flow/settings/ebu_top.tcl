@@ -58,18 +58,15 @@ set max_wire_length 45
 set repair_margin 10
 # The global placement leaves the column's upper middle (x 40 to 100 um, y 100 to 180 um) as full as
 # the rest, 34%, but the repair then fills it to 56% against 46% for the column (run 56): the miss
-# queue's entry enables and key broadcasts run there, 13 to 37 loads over 40 um a net. The repaired
-# placement is spread on 64 x 64 bins (6.8 x 3.3 um on this die) to this density (flow/place.tcl).
-# In run 57, at 0.52 on the 120 um column, the window then read 51.5% with 8 of the column's 10 um
-# bins over 60% (against 20) and none over 70%, for 6,400 more cells, and the timing repair ended at
-# +0.001 ns against +0.015 ns. On the 136 um column 0.52 left the window at 50.1% with 21 bins over
-# 60% (run 58), and 0.47 at 46.3% with 3 (run 59), but both moved the command bus's branch points
-# into the column, and run 59's global route overflowed in the central channel. With the cells east
-# of the partitions' west edge held in place, 0.47 leaves the window at 44.9% and the channel as
-# before, for -0.055 ns after the placement's repair (trial, runs/ebu_top_outline.rst).
-set place_spread_density 0.47
-set place_spread_bins 64
-set place_spread_overflow 0.05
+# queue's entry enables and key broadcasts run there, 13 to 37 loads over 40 um a net. The placement
+# stage can spread the repaired placement again (place_spread_density, flow/place.tcl), and on the
+# 120 um column that took the middle to 51.5% (run 57), which still did not route. On the 136 um
+# column the spread moved the command bus's branch points into the column and run 59's global route
+# overflowed in the central channel; holding the cells east of the partitions in place kept the
+# channel but left vertical stripes of dense and sparse rows in the column and -0.086 ns after the
+# tree stage (run 60). Without the spread the tree stage ends at +0.013 ns and the first global route
+# ends without overflow, with the middle at 56.8% (trial, runs/ebu_top_outline.rst), so the top is not
+# spread.
 
 # power grid
 set supply_pin_layer M9

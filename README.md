@@ -92,8 +92,14 @@ ended at -0.032 ns and +0.010 ns with that middle at 50.5% (run 57: 56.4%),
 but its global route overflowed in the central channel, because the spread
 had also moved the command bus's repeaters and split its trees in the column
 (616 nets crossing the channel against 422). The spread now holds the cells
-east of the partitions in place (403 crossings); runs/ebu_top_outline.rst has
-the runs, the trials and the figures. The last
+east of the partitions in place (403 crossings). Run 60 by make with it ends
+its tree stage with the column's middle at 49.0% but setup at -0.086 ns (TNS
+-14.0 ns), while a trial without any spread meets setup (+0.013 ns) with the
+middle at 56.8%, as full as run 57's, and its first global route ends
+without overflow. Run 60's placement lies in vertical stripes of dense and
+sparse rows, so the top's settings now leave the spread off. Neither is
+detail routed yet; runs/ebu_top_outline.rst has the runs, the trials and the
+figures. The last
 routed top, run 40 on the earlier outline, ended `SIGNOFF OPEN ebu_top: 26
 passed`, with these items open and listed in `signoff/pending`:
 
