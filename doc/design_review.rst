@@ -299,8 +299,8 @@ those of ``signoff run --only bench`` on the committed RTL.
    * - R4-1
      - The wider column alone does not empty the column's middle: the spread after the first repair still stops at 0.52, at which the 120 um column's middle (run 57, 51.5%) did not route.
      - medium
-     - The spread density goes to 0.47 on the 136 um column.
-     - Run 58 at 0.52: middle 50.1%, 21 bins over 60%. Trial at 0.47: 46.3%, 3 bins. Run 59 by make: RUN59_PLACE.
+     - The spread went to 0.47 (run 59). It moved the command bus's repeaters into the column and the global route overflowed in the central channel. Holding the channel's cells striped the column (run 60). The top is now placed without a spread.
+     - Run 58 at 0.52: middle 50.1%, 21 bins over 60%. Run 59 at 0.47: 46.3% and 3 bins after placement, 50.5% after the tree stage, global route overflow 29,669. Trial without a spread: 56.8% after the tree stage, first global route without overflow. No detailed route yet.
    * - R4-2
      - The die is 93,805 um2 against the 90,500 um2 goal, 3.7% over.
      - medium
@@ -310,7 +310,7 @@ those of ``signoff run --only bench`` on the committed RTL.
      - The integration notes added the project's own drop check for the top to a partition figure from the earlier outline, 2.31% in all, while sign-off read 2.62% for the top alone (run 40), which with the partition's 0.545% is 3.17%.
      - medium
      - The table gives sign-off's figures where they exist and marks the total over 3%. The drop on the new die is measured on the routed top.
-     - RUN59_IR
+     - Not run: the top is not routed on the present die, so sign-off has not read its drop there.
    * - R4-4
      - A pad that covers 0.17 um of a 0.96 um strap still feeds it, which gives 240 feed points a rail where a centre-line rule gives 216.
      - low

@@ -284,11 +284,14 @@ the package and the chip grid up to the sites is the chip's.
        4.32 um)
    * - top, from the bump sites to the partition pins and the top's cells
      - 2.25%, 15.75 mV
-     - 1.59%, 1.46% (``make check-ir-ebu_top``, top run 40). The sign-off
-       figure is open.
+     - 2.62%, 2.38% (sign-off, top run 40, earlier outline), over the
+       share; the project's ``make check-ir-ebu_top`` read 1.59% and 1.46%
+       on the same run, and the difference has not been traced. Not
+       measured on the present die.
    * - total per rail
      - 3%, 21 mV
-     - 2.31%, 2.18% (the sum of the two rows above)
+     - 3.17%, 2.88% from sign-off's figures (partition run 54 and top run
+       40), over 3% on ``VDD``
 
 The block draws 268.4 mW in the sustained workload, 54.5 mW of it in each
 partition, about 383 mA per rail at 0.7 V (the sign-off power check on top
