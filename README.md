@@ -117,6 +117,9 @@ passed`, with these items open and listed in `signoff/pending`:
   at the V6 arrays on its own pins, reads 1.59% with its worst at the same
   SRAMs, and the difference has not been traced.
 
+The present outline adds a fifth open item, `goals`: the die is 93,805 um2
+against the specification's 90,500 um2, the price of the 136 um column.
+
 The own checks add the top's trunk share (77.0% for clk, with pin access,
 delay-cell chains and clock-gate outputs as its causes) and the flat timing
 (hold -2.0 ps into a partition's input pin, where the partition's timing
