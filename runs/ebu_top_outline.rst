@@ -608,3 +608,24 @@ central channel routed without overflow, the column's middle at 56.8%. The
 holding code stays in the placement stage for a level that spreads. Whether
 the column's middle routes at that fill on the wider column is what the next
 detailed route has to show.
+
+The trial's global route stage then finished (by hand, the committed
+``flow/grt.tcl``, six threads): overflow 0, no antenna violation, setup
+-0.018 ns (TNS -0.132 ns), hold -0.033 ns, 86,196 cells, the column at 47.1%
+and its middle at 58.0% (48 bins over 60%, 13 over 70%). The hold miss is
+one path at the east edge, from ``pool_tready`` into ``pool_tvalid``'s
+register, whose clock arrives 56 ps after the mean arrival that the port's
+budget counts from:
+
+.. code-block:: text
+
+   Startpoint: pool_tready (input port clocked by clk)
+   Endpoint: pool_tvalid$_SDFFE_PN0P_
+    286.51  286.51   clock network delay (propagated)
+     ...    323.67   data arrival time
+    342.49  342.49   clock network delay (propagated)
+            356.65   data required time
+                     -32.99   slack (VIOLATED)
+
+The stage's two hold repairs left it at -33.0 ps, and it has
+not been traced further.

@@ -719,10 +719,10 @@ paths.
      - ``ebu_top_outline.rst``
    * - 60a
      - top trial by hand, six threads: run 59's global placement without the spread
-     - global route (first route without overflow)
-     - +0.013 (tree stage)
-     - 0
-     - -0.031
+     - global route (tree stage +0.013 ns, -0.031 ns)
+     - -0.018
+     - -0.132
+     - -0.033
      - 0
      - not routed
      - 
