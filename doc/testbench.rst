@@ -293,9 +293,14 @@ Runs
        installed before the next, then hits on all 256 rows, then three rows
        of one set locked, a fourth refused, a row never fetched, a
        row whose read is held, then misses X and Y that both need the last
-       way with a memory latency of 2 cycles, unlock and relock
+       way with a memory latency of 2 cycles, unlock and relock. Then, with
+       the zero matrix and ``pool_tready`` low, a lock that waits behind a
+       bag held for a drain credit, and an unlock of another row written
+       while ``BUSY`` reads 1
      - no read for the 256 hits, lock results 0, 1 and 2, ``LOCK_DONE``, no
-       read of a locked row, way count per set, sums
+       read of a locked row, way count per set, sums. The unlock written
+       during ``BUSY`` has no effect: the waiting lock completes with result
+       0, and a fourth lock in each of both sets is refused
      - DR-5, DR-6
    * - ``parity``
      - slots made nonzero, bags whose first sample misses and second hits and
@@ -363,10 +368,14 @@ Runs
    * - ``rehash``
      - 48 rows made resident and two locked under a random matrix, a new
        matrix applied with reads held and bags open, then an ID for each row
-       that the new matrix puts on that row's old set and tag
+       that the new matrix puts on that row's old set and tag. Then eight
+       applies that wait on a held read, seven of them with a second
+       ``HASH_APPLY`` write placed from three cycles before to three cycles
+       after the end of the first apply
      - ``CTRL.HASH_APPLY`` and ``STATUS.REHASH`` high while reads are held, the
        aliases read their own rows, unlock of a formerly locked row gives 1,
-       sums throughout
+       sums throughout. Once ``CTRL.HASH_APPLY`` reads 0, ``STATUS.REHASH``
+       is 0 and a sample is taken within 40 cycles
      - DR-2
 
 The runs ``smoke``, ``locks``, ``parity``, ``retire``, ``interleave``,
@@ -468,41 +477,22 @@ retirements cover both halves of a row.
 Sustained workload
 ------------------
 
-.. list-table::
-   :header-rows: 1
+``workload`` and ``single`` run the sustained workload as the chapter
+Specification defines it (section Throughput and the sustained workload),
+warm-up and measuring windows included. The bench sends the bags one after
+another with tags in rotation, gives the rows random values (``ID[31:28]`` =
+``0xA`` in ``workload``) and the samples random weights, and keeps
+``mem_arready`` high. A read's first beat becomes eligible 40 to 120 cycles
+after its request, and eligible beats of different reads are interleaved at
+random, one beat each cycle.
 
-   * - parameter
-     - value
-   * - bags
-     - 32 to 64 samples, uniform, sent one after another with tags in rotation
-   * - index stream
-     - ``idx_tvalid`` always high
-   * - IDs
-     - 95% from a hot set of 192 IDs (three in each set), 5% uniform over a
-       cold range of 2^20 IDs
-   * - rows and weights
-     - random values (``ID[31:28]`` = ``0xA``) and random weights
-   * - memory
-     - ``mem_arready`` always high, the first beat of a read eligible 40 to 120
-       cycles after its request (uniform), eligible beats of different reads
-       interleaved at random, one beat each cycle
-   * - ``pool_tready``
-     - always high
-   * - hash matrix
-     - zero (reset value)
-   * - warm-up
-     - every hot ID once, in bags of 48, drained before the stream starts
-   * - window
-     - from cycle 1,000 to cycle 11,000 of the stream
-
-``rows_per_kcycle`` is the number of samples accepted on the index stream in
-the window, times 1,000, divided by 10,000 and rounded down. The unit is the
-slower side, so the ingress queue stays full and samples accepted equal rows
-applied to within the queue's depth. The run also prints the rows of bags that
-drained in the window as a cross-check. It prints ``FIGURE workload_from_ns``
-and ``FIGURE workload_to_ns``, the window in simulation time, for the activity
-of the power analysis. ``single`` uses the same mix with bags of one sample
-(window of 5,000 cycles after 600) and of two samples (3,000 after 600).
+``workload`` prints ``FIGURE rows_per_kcycle``. The unit is the slower side,
+so the ingress queue stays full and samples accepted equal rows applied to
+within the queue's depth. The run also prints the rows of bags that drained in
+the window as a cross-check. It prints ``FIGURE workload_from_ns`` and
+``FIGURE workload_to_ns``, the window in simulation time, for the activity of
+the power analysis. ``single`` prints ``FIGURE single_rows_per_kcycle`` and
+``FIGURE double_rows_per_kcycle`` for its one-sample and two-sample bags.
 
 Hit-latency monitor
 -------------------

@@ -160,6 +160,10 @@ module ebu_tb;
 
   always @(posedge clk) cycle++;
 
+  realtime clk_edge_time = 0.0;
+
+  always @(posedge clk) clk_edge_time = $realtime;
+
   function automatic real core_reset_ns();
     return ((8.0 * clk_period > 4.0 * hclk_period) ? 8.0 * clk_period : 4.0 * hclk_period) + 0.001;
   endfunction
@@ -983,11 +987,15 @@ module ebu_tb;
   // lock commands
 
   task automatic lock_command(input logic [31:0] id, input int command, input int expected);
-    logic [31:0] value;
-    realtime start;
     reg_write(REG_LOCK_ID, id);
     irq_unknown();
     reg_write(REG_LOCK_CMD, 32'(command));
+    lock_outcome(id, command, expected);
+  endtask
+
+  task automatic lock_outcome(input logic [31:0] id, input int command, input int expected);
+    logic [31:0] value;
+    realtime start;
     start = $realtime;
     do begin
       reg_read(REG_LOCK_CMD, value);
@@ -1399,6 +1407,13 @@ module ebu_tb;
     logic [5:0] set;
     logic [5:0] other;
     longint reads;
+    logic [31:0] late_lock;
+    logic [31:0] late_unlock;
+    logic [31:0] fourth_high;
+    logic [31:0] fourth_low;
+    logic [31:0] kept[$];
+    logic [31:0] resident[$];
+    longint start;
     bring_up();
     program_hash(1);
     way_check = 1;
@@ -1493,6 +1508,56 @@ module ebu_tb;
       send_bag(ids);
     end
     wait_drained(4000);
+
+    // The lock waits behind the second bag of tag 4, which cannot be taken before the first one is drained, and no
+    // drain credit comes back while pool_tready is low. The unlock written meanwhile must have no effect.
+    note("lock and unlock written while a lock command waits");
+    program_hash(0);
+    for (int i = 0; i < 2; i++) kept.push_back(id_of_set(6'd31, 4'h0));
+    for (int i = 0; i < 2; i++) kept.push_back(id_of_set(6'd30, 4'h0));
+    late_lock = id_of_set(6'd31, 4'h0);
+    late_unlock = id_of_set(6'd30, 4'h0);
+    fourth_high = id_of_set(6'd31, 4'h0);
+    fourth_low = id_of_set(6'd30, 4'h0);
+    resident = kept;
+    resident.push_back(late_lock);
+    resident.push_back(late_unlock);
+    resident.push_back(fourth_high);
+    resident.push_back(fourth_low);
+    send_bag(resident);
+    wait_drained(3000);
+    reads = u_mem.reads_total;
+    send_bag(resident);
+    wait_drained(3000);
+    if (u_mem.reads_total != reads)
+      fail($sformatf("%0d reads for rows of sets 30 and 31 that should be resident", u_mem.reads_total - reads));
+    foreach (kept[i]) lock_command(kept[i], 1, LOCK_OK);
+    lock_command(late_unlock, 1, LOCK_OK);
+
+    u_pool.hold_low = 1;
+    for (int t = 0; t < 37; t++) begin
+      ids.delete();
+      ids.push_back(resident[rng.below(resident.size())]);
+      send_bag(ids, t % 32);
+    end
+    start = cycle;
+    while (u_idx.pending.size() > 0 && cycle - start < 1000) @(posedge clk);
+    if (u_idx.pending.size() > 0) fail($sformatf("%0d samples not taken with pool_tready low", u_idx.pending.size()));
+    cycles(50);
+    irq_unknown();
+    reg_write(REG_LOCK_ID, late_lock);
+    reg_write(REG_LOCK_CMD, 32'h1);
+    reg_expect(REG_LOCK_CMD, 32'h1, 32'h1);
+    cycles(100);
+    reg_expect(REG_LOCK_CMD, 32'h1, 32'h1);
+    reg_write(REG_LOCK_ID, late_unlock);
+    reg_write(REG_LOCK_CMD, 32'h2);
+    reg_expect(REG_LOCK_CMD, 32'h1, 32'h1);
+    u_pool.hold_low = 0;
+    wait_drained(4000);
+    lock_outcome(late_lock, 1, LOCK_OK);
+    lock_command(fourth_low, 1, LOCK_REFUSED);
+    lock_command(fourth_high, 1, LOCK_REFUSED);
     way_check = 0;
   endtask
 
@@ -2431,11 +2496,79 @@ module ebu_tb;
     end
   endtask
 
+  // An apply that waits on a held read, which is released release_delay cycles after idx_tready falls. With second
+  // set, HASH_APPLY is written again hclk_gap hclk cycles after the first write.
+  task automatic apply_trial(input bit second, input int hclk_gap, input int release_delay, output int release_to_ready);
+    logic [31:0] value;
+    longint first_edge;
+    longint start;
+    int ticket;
+    int waited;
+    bit posted;
+    u_mem.hold_new = 1;
+    send_one(32'h0D00_0000 + 32'(rng.below(1 << 22)));
+    start = cycle;
+    while (u_mem.count_held() == 0 && cycle - start < 400) @(posedge clk);
+    if (u_mem.count_held() == 0) fail("no read held for the apply to wait on");
+
+    // Start where each of the next hclk_gap + 16 hclk cycles holds exactly two clk edges, so that the two writes land
+    // exactly 2 * hclk_gap clk cycles apart. About one hclk cycle in 312 holds three.
+    waited = 0;
+    do begin
+      @(negedge hclk);
+      waited++;
+    end while (int'($floor(($realtime - clk_edge_time + (hclk_gap + 16) * hclk_period) / clk_period)) != 2 * (hclk_gap + 16)
+               && waited < 400);
+    first_edge = cycle;
+    posted = 0;
+    fork
+      begin
+        repeat (8) @(negedge hclk);
+        ticket = post(OP_WRITE, REG_CTRL, 1'b1, 32'h100);
+        posted = 1;
+        repeat (hclk_gap) @(negedge hclk);
+        if (second) ticket = post(OP_WRITE, REG_CTRL, 1'b1, 32'h100);
+        repeat (8) @(negedge hclk);
+        if (cycle - first_edge != 2 * (hclk_gap + 16))
+          fail($sformatf("%0d clk edges in %0d hclk cycles around the HASH_APPLY writes", cycle - first_edge, hclk_gap + 16));
+      end
+      begin
+        wait (posted);
+        do @(posedge clk); while (idx_tready);
+        repeat (release_delay) @(posedge clk);
+        // off the edge, so that the memory model's own cycle count is not raced
+        #(clk_period / 4.0);
+        u_mem.release_held();
+        u_mem.hold_new = 0;
+        release_to_ready = 0;
+        do begin
+          @(posedge clk);
+          release_to_ready++;
+        end while (!idx_tready);
+      end
+    join
+    await(ticket);
+    wait_hash_applied(2000);
+
+    reg_read(REG_STATUS, value);
+    if (value[2]) fail($sformatf("STATUS reads %h with REHASH set after CTRL.HASH_APPLY read 0", value));
+    send_one(32'h0E00_0000 + 32'(rng.below(1 << 22)));
+    start = cycle;
+    while (u_idx.pending.size() > 0 && cycle - start < 40) @(posedge clk);
+    if (u_idx.pending.size() > 0) fail("sample not taken within 40 cycles after CTRL.HASH_APPLY read 0");
+    reg_read(REG_STATUS, value);
+    if (value[2]) fail($sformatf("STATUS reads %h with REHASH set after a sample was taken", value));
+    wait_drained(2000);
+  endtask
+
   task automatic run_rehash();
     logic [31:0] resident[$];
     logic [31:0] ids[$];
     logic [31:0] alias_id;
     logic [5:0][25:0] old_matrix;
+    int release_to_ready;
+    int measured;
+    int gap;
     bring_up();
     program_hash(1);
     u_mem.latency_min = 20;
@@ -2498,6 +2631,16 @@ module ebu_tb;
     cycles(600);
     traffic_stop();
     wait_drained(4000);
+
+    // The first trial measures the cycles from the release of the held read to the rise of idx_tready. Each later
+    // trial places the second write so that, were it alone, idx_tready would fall offset cycles after that rise.
+    // The gap keeps every release at least four cycles after idx_tready falls.
+    note("HASH_APPLY written again around the end of an apply");
+    u_mem.latency_min = 6;
+    u_mem.latency_max = 6;
+    apply_trial(0, 40, 2, release_to_ready);
+    gap = (release_to_ready + 8) / 2;
+    for (int offset = -3; offset <= 3; offset++) apply_trial(1, gap, 2 * gap - release_to_ready - offset, measured);
     reg_expect(REG_STATUS, 32'h1, 32'hFFFF_FFFF);
   endtask
 

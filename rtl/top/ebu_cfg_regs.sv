@@ -89,6 +89,9 @@ module ebu_cfg_regs (
   logic write_inject_id;
   logic [5:0] write_hash_row;
   logic       lock_start;
+  logic       apply_start;
+  logic       apply_busy;
+  logic       lock_busy;
 
   assign write_ctrl = access & request_write & (request_index == REG_CTRL[6:2]);
   assign write_row_base_low = access & request_write & (request_index == REG_ROW_BASE_LO[6:2]);
@@ -100,7 +103,8 @@ module ebu_cfg_regs (
   assign write_lock_cmd = access & request_write & (request_index == REG_LOCK_CMD[6:2]);
   assign write_inject = access & request_write & (request_index == REG_INJECT[6:2]);
   assign write_inject_id = access & request_write & (request_index == REG_INJECT_ID[6:2]);
-  assign lock_start = write_lock_cmd & (request_data[1:0] == 2'd1 || request_data[1:0] == 2'd2);
+  assign lock_start = write_lock_cmd & ~lock_busy & (request_data[1:0] == 2'd1 || request_data[1:0] == 2'd2);
+  assign apply_start = write_ctrl & ~apply_busy & request_data[8];
 
   always_comb begin
     for (int row = 0; row < 6; row++) begin
@@ -109,8 +113,6 @@ module ebu_cfg_regs (
   end
 
   // control
-  logic apply_busy;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stop <= 1'b0;
@@ -120,11 +122,11 @@ module ebu_cfg_regs (
       retry_limit <= 4'd2;
       hash_matrix <= '0;
     end else begin
-      hash_apply <= write_ctrl & request_data[8];
+      hash_apply <= apply_start;
       if (write_ctrl) begin
         stop <= request_data[0];
       end
-      if (write_ctrl && request_data[8]) begin
+      if (apply_start) begin
         apply_busy <= 1'b1;
       end else if (hash_applied) begin
         apply_busy <= 1'b0;
@@ -147,7 +149,6 @@ module ebu_cfg_regs (
   end
 
   // locks
-  logic       lock_busy;
   logic [2:0] lock_status;
 
   always_ff @(posedge clk) begin
