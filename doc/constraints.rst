@@ -46,6 +46,11 @@ Where a top chain passes from ``clk`` flops to ``hclk`` flops, a lockup latch
 flop's clock stands between them. The flow gathers the 88 ``hclk`` flops at
 the end of one chain, so the top has exactly one such latch.
 
+In ``func`` the two clocks are asynchronous. In ``shift`` ``hclk`` has
+``clk``'s period and edges, and the two are timed as one synchronous pair, so
+that the path from the lockup latch to the first ``hclk`` flop is checked for
+setup and hold.
+
 Grade
 -----
 
@@ -273,13 +278,50 @@ picks another reference register for the budget and reads 2.5 ps worse
        without a route. A 10 ps target put 467 endpoints under repair in
        run 43, and the incremental global route after it had not converged
        in an hour.
-   * - a partition's timing model against flat timing, at its input pins
-     - about 12 ps optimistic (``u_part2/chain_out_ready``: +10.25 ps in
-       sign-off, -2.02 ps flat), because the model's hold constraint carries
-       the partition's clock and data delays without the derates
-     - 25 ps of hold uncertainty at the partitions' clock pins in the top's
-       SDC, the clock's 10 ps and 15 ps for the model. A pin's uncertainty
-       replaces the clock's, and sign-off reads it too.
+   * - a partition's timing model against the partition, at its input pins
+     - up to 20.1 ps optimistic (section Model margins)
+     - 21 ps of hold uncertainty at the partitions' clock pins, beside the
+       clock's 10 ps
+
+Model margins
+~~~~~~~~~~~~~
+
+The partition's timing model (``write_timing_model``) carries the
+partition's clock and data delays without the grade's derates. Its setup and
+hold constraints at the input pins therefore read better than the partition
+itself, by about a tenth of the internal data path and a twentieth of the
+internal clock latency. ``make check-model-margin`` measures the difference at
+every input pin. It times the routed partition with its extraction and the
+grade's derates, and the model behind a wrapper, both with an edge at the
+clock pin, no uncertainty, no input delay and input transitions of 30 ps
+(20 ps at the clock), and takes the requirement at each pin: the period less
+the worst setup slack at the slow corner, and the negated worst hold slack at
+the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - model optimistic by, worst pin
+     - command bus pins
+     - margin in the top's SDC
+   * - setup, slow corner
+     - 55.0 ps (``chain_in_valid``)
+     - 17.8 to 33.1 ps
+     - 56 ps
+   * - hold, fast corner
+     - 20.1 ps (``chain_in_data[89]``)
+     - 8.2 to 13.7 ps
+     - 21 ps
+
+The figures are from the partition of run 61. The drain chain's inputs lead
+the list because ``chain_in_data`` crosses the whole partition to its output
+register. The top's SDC sets the checks clocked at the partitions' clock pins
+to the clock's uncertainty plus these margins, 91 ps for setup and 31 ps for
+hold. A pin's uncertainty replaces the clock's for both checks, so both are
+set there. The check fails when a margin is smaller than the worst pin's
+difference. The model's clock-to-output arcs are cell delays, which the
+grade's global late derate already covers at the top.
 
 Exceptions
 ----------
@@ -294,14 +336,22 @@ Exceptions
      - both
      - the mode's static value of the scan enable
    * - ``set_max_delay -ignore_clock_latency 1250`` and
-       ``set_false_path -hold`` between ``clk`` and ``hclk``
+       ``set_false_path -hold`` between ``clk`` and ``hclk``; in ``shift``
+       from the edge-triggered ``clk`` registers only
      - top
      - every crossing is a held request, acknowledge or data word behind a
-       two-flop synchronizer
+       two-flop synchronizer. No chain runs through these paths. In
+       ``shift`` the lockup latch is left out, so that its path into the
+       ``hclk`` flops is timed
    * - ``set_max_delay -ignore_clock_latency 1250`` and
        ``set_false_path -hold`` from ``rst_n`` and ``hrst_n``
      - top
-     - asynchronous assertion into the clear pins of the reset synchronizers
+     - asynchronous assertion. ``hrst_n`` reaches only the clear pins of its
+       reset synchronizer. ``rst_n`` reaches those of its synchronizer and of
+       the top's registered reset copies, which take the synchronizer's
+       output and so hold 0 on D and Q when their clear is released. A
+       release therefore changes no register but the synchronizers' first
+       stages, which their second stages resolve
    * - ``set_multicycle_path -setup 8 -hold 7`` from ``scan_en`` and to every
        ``SI`` pin (flow only)
      - both

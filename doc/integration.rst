@@ -136,7 +136,7 @@ Clocks
 ------
 
 ``clk`` (800 MHz) and ``hclk`` (400 MHz) are asynchronous to each other. In
-scan shift both run at 100 MHz. ``clk`` enters at the west edge and its top
+scan shift both run at 100 MHz from one source (section Scan). ``clk`` enters at the west edge and its top
 tree runs along the central channel to the four partition clock pins. The top
 tree is balanced to the insertion delay inside the partitions, so the
 registers of both levels see about the same ``clk`` latency. ``hclk`` drives
@@ -237,10 +237,16 @@ top's, of 2,860 flops each, and chains 4 + 4p to 7 + 4p are partition p's, of
 1,010 flops each. These lengths come from the shift simulation on top run
 40's clock tree, which traced and shifted every chain with no wrong bit.
 
-In ``shift`` both clocks run at 10 ns, and ``scan_in`` and ``scan_out`` each
-have 4 ns outside the block (40% of the period). One of the top's chains ends
-on its ``hclk`` flops behind a lockup latch, so its ``scan_out`` is timed
-against ``hclk`` and the other scan ports against ``clk``. Sign-off holds
+In ``shift`` both clocks run at 10 ns from one source, with their rising
+edges aligned, and ``scan_in`` and ``scan_out`` each have 4 ns outside the
+block (40% of the period). One of the top's chains ends on its ``hclk`` flops
+behind a lockup latch, which is clocked by ``clk`` and transparent while
+``clk`` is low. ``hclk``'s rising edge at the first ``hclk`` flop must
+therefore lie within half a shift period (5 ns) of ``clk``'s rising edge at
+the latch, less the flop's setup and hold time. The ``shift`` constraints
+time ``hclk`` as synchronous to ``clk`` and check this link for setup and
+hold. That chain's ``scan_out`` is timed against ``hclk`` and the other scan
+ports against ``clk``. Sign-off holds
 ``scan_en`` constant in each mode and does not time its switching. The flow
 gives its paths eight functional periods.
 

@@ -98,12 +98,39 @@ check-ir-ebu_top:
 	  POWER_TSV=$(IR_POWER_TSV) PARTITION_MW=$(ir_partition_mw) SOURCES_TOML=signoff/ebu_top.power.toml \
 	  CHECK_OUT=$(CHECK_DIR)/ir_spread openroad -no_init -threads $(CHECK_THREADS) -exit tests/ir_spread.tcl)
 
+# The partition's timing model against the routed partition at its input pins, setup at the slow
+# corner and hold at the fast one, held to the margins of the top's constraints
+MARGIN_DIR := $(CHECK_DIR)/model_margin
+.PHONY: check-model-margin
+check-model-margin: build/ebu_partition/ebu_partition.lef
+	$(call check_run,check-model-margin-flat-slow,LEVEL=ebu_partition BUILD_DIR=build/ebu_partition THREADS=$(CHECK_THREADS) \
+	  MACROS="$(ebu_partition_MACROS)" MARGIN_PHASE=flat MARGIN_CORNER=slow MARGIN_DIR=$(MARGIN_DIR) \
+	  openroad -no_init -exit tests/model_margin.tcl)
+	$(call check_run,check-model-margin-flat-fast,LEVEL=ebu_partition BUILD_DIR=build/ebu_partition THREADS=$(CHECK_THREADS) \
+	  MACROS="$(ebu_partition_MACROS)" MARGIN_PHASE=flat MARGIN_CORNER=fast MARGIN_DIR=$(MARGIN_DIR) \
+	  openroad -no_init -exit tests/model_margin.tcl)
+	$(call check_run,check-model-margin-slow,MARGIN_PHASE=model MARGIN_CORNER=slow MARGIN_DIR=$(MARGIN_DIR) \
+	  MODEL_LIB=build/ebu_partition/ebu_partition_slow.lib sta -no_init -exit tests/model_margin.tcl)
+	$(call check_run,check-model-margin-fast,MARGIN_PHASE=model MARGIN_CORNER=fast MARGIN_DIR=$(MARGIN_DIR) \
+	  MODEL_LIB=build/ebu_partition/ebu_partition_fast.lib sta -no_init -exit tests/model_margin.tcl)
+
+# the top's constraints in each mode: uncertainty at the partitions' clock pins in func, the lockup
+# latch's path into the hclk flops in shift
+.PHONY: check-sdc-ebu_top
+check-sdc-ebu_top:
+	$(if $(or $(CHECK_DB),$(call check_latest,ebu_top)),,$(call check_missing,sdc,placed,ebu_top))
+	$(call check_run,check-sdc-ebu_top-func,LEVEL=ebu_top BUILD_DIR=build/ebu_top THREADS=$(CHECK_THREADS) MACROS="$(ebu_top_MACROS)" \
+	  CHECK_MODE=func CHECK_DB=$(or $(CHECK_DB),$(call check_latest,ebu_top)) openroad -no_init -exit tests/sdc_cases.tcl)
+	$(call check_run,check-sdc-ebu_top-shift,LEVEL=ebu_top BUILD_DIR=build/ebu_top THREADS=$(CHECK_THREADS) MACROS="$(ebu_top_MACROS)" \
+	  CHECK_MODE=shift CHECK_DB=$(or $(CHECK_DB),$(call check_latest,ebu_top)) openroad -no_init -exit tests/sdc_cases.tcl)
+
 # the miss queue's release pick equals the shared action pick whenever a release or retirement acts
 .PHONY: check-release-pick
 check-release-pick:
 	$(call check_run,check-release-pick,CHECK_OUT=$(CHECK_DIR)/release_pick tests/formal/release_pick.sh)
 
-CHECK_TARGETS := $(foreach level,$(FLOW_LEVELS),scan-sim-$(level) check-vt-$(level) check-trunk-$(level)) check-ir-ebu_top reset-sim flat-timing check-release-pick
+CHECK_TARGETS := $(foreach level,$(FLOW_LEVELS),scan-sim-$(level) check-vt-$(level) check-trunk-$(level)) check-ir-ebu_top reset-sim flat-timing check-release-pick \
+  check-model-margin check-sdc-ebu_top
 
 # every check runs, and the aggregate fails if any did
 checks:

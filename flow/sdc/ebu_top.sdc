@@ -9,11 +9,14 @@ set clk_period [dict get {func 1250 shift 10000} $mode]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
-# A partition's timing model reads hold at its inputs about 12 ps better than flat timing of both
-# netlists, since its hold constraints do not carry the grade's derates (run 40: u_part2/chain_out_ready
-# +10.25 ps on the model, -2.02 ps flat). Checks at the partitions' clock pins therefore keep 25 ps,
-# the clock's 10 ps and 15 ps for the model; a pin's uncertainty replaces the clock's.
-set_clock_uncertainty -hold 25 [get_pins u_part*/clk]
+# A partition's timing model carries its own delays without the grade's derates, so it reads its
+# input checks better than flat timing of both netlists does (constraints chapter, model margins).
+# The checks clocked at the partitions' clock pins therefore keep the clock's uncertainty plus a margin
+# for the model. A pin's uncertainty replaces the clock's for setup and hold alike, so both are set.
+set model_setup_margin 56
+set model_hold_margin 21
+set_clock_uncertainty -setup [expr {35 + $model_setup_margin}] [get_pins u_part*/clk]
+set_clock_uncertainty -hold [expr {10 + $model_hold_margin}] [get_pins u_part*/clk]
 
 # hclk
 set hclk_period [dict get {func 2500 shift 10000} $mode]
@@ -21,11 +24,24 @@ create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks hclk]
 
-# clk and hclk are asynchronous. Every crossing is a held request, acknowledge or data word behind a
-# two-flop synchronizer, so each keeps a bound of one clk period for its wire and drops the hold check.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks hclk]
+# the crossings' launching side
+if {$mode eq "func"} {
+    set core_crossings [get_clocks clk]
+} else {
+    set core_crossings [all_registers -edge_triggered -clock clk]
+}
+
+# In func, clk and hclk are asynchronous. Every crossing is a held request, acknowledge or data word
+# behind a two-flop synchronizer, so each keeps a bound of one clk period for its wire and drops the
+# hold check.
+# In shift, the tester drives both clocks from one source with the same period and edges, and hclk is
+# timed as synchronous to clk. That times the lockup latch between a chain's last clk flop and its
+# first hclk flop, which holds only while hclk rises within half a shift period of clk. The functional
+# crossings keep their bound there, since no chain runs through them; the lockup latch, the only
+# level-sensitive register of clk, is left out of them.
+set_max_delay -ignore_clock_latency 1250 -from $core_crossings -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from $core_crossings -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # scan_en is static in each mode: low in func so that only functional paths are timed, high in shift so that only the chains are
@@ -65,8 +81,11 @@ set_input_delay {*}$core -min 0 [get_ports pool_* -filter "direction == input"]
 set_output_delay {*}$core -max 560 [get_ports pool_* -filter "direction == output"]
 set_output_delay {*}$core -min 0 [get_ports pool_* -filter "direction == output"]
 
-# Both resets are asserted asynchronously and reach only the clear pins of their reset synchronizers,
-# so they keep a bound of one clk period and no hold check.
+# Both resets are asserted asynchronously. hrst_n reaches only the clear pins of its reset synchronizer.
+# rst_n reaches those of its synchronizer and of the top's registered reset copies, each of which takes
+# the synchronizer's output and so holds 0 on D and Q when its clear is released. A release therefore
+# changes no register but the synchronizers' first stages, which the second stages resolve. The resets
+# keep a bound of one clk period and no hold check.
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n hrst_n}]
 set_false_path -hold -from [get_ports {rst_n hrst_n}]
 
