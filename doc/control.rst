@@ -350,7 +350,8 @@ bypass beats ahead of queue reads.
 Parity injection is applied as a beat for the data SRAMs is loaded into the
 fill register. When ``INJECT`` is armed, the beat is the first beat of the
 chosen partition's slice (beat ``2 * (p % 2)`` with mask bit p set) and, with
-``MATCH``, the read's ID equals ``INJECT_ID``, the beat carries
+``MATCH``, the read's ID equalled ``INJECT_ID`` when the read was issued
+(the comparison is made then), the beat carries
 ``cmd_fill_inject[p]``. Beats for the bypass buffers are never injected.
 
 Report window

@@ -102,7 +102,9 @@ rising edge of ``clk``. All ``cfg_`` signals are on the rising edge of
    * - ``cfg_irq``
      - out
      - 1
-     - interrupt, level, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+     - interrupt, level, high while ``IRQ_STATUS & IRQ_ENABLE`` is not
+       zero. Follows a change of ``IRQ_STATUS`` or ``IRQ_ENABLE`` within 4
+       ``hclk`` cycles
    * - ``mem_arvalid``, ``mem_arready``
      - out, in
      - 1, 1
@@ -189,7 +191,8 @@ Pooled stream
 
 A bag leaves as four beats in dimension order, beat 0 first, with
 ``pool_tid`` equal to the bag tag on every beat and ``pool_tlast`` on beat 3.
-The four beats of a bag are consecutive. Bags leave in the order in which they
+No other bag's beat comes between the four beats of a bag, and
+``pool_tvalid`` may fall between them. Bags leave in the order in which they
 complete, which need not be the order in which they were closed.
 ``pool_tvalid`` stays high and ``pool_tdata``, ``pool_tid`` and ``pool_tlast``
 stay stable until the beat is accepted.
@@ -263,27 +266,37 @@ done), every access gets an ERROR response and a write has no effect.
      - ``CTRL``
      - RW
      - [0] ``STOP``: hold ``idx_tready`` low. [8] ``HASH_APPLY``: write 1 to
-       load the staged hash matrix. Reads 1 until done
+       load the staged hash matrix. Reads 1 until done. A write of 1 while it
+       reads 1 starts no second apply, and ``HASH_ROW`` writes while it reads
+       1 may or may not take part in the apply in progress
    * - 0x008
      - ``STATUS``
      - RO
      - [0] ``IDLE``: no sample in the unit, no bag open, no read
-       outstanding, no vector waiting to leave. [1] ``SWEEP``: tag sweep in
-       progress. [2] ``REHASH``: hash apply in progress. [15:8] bag slots in use (a
-       sample accepted and the drain not yet issued).
-       [22:16] miss-queue entries in use
+       outstanding, no vector waiting to leave, and no lock command, hash
+       apply or tag sweep in progress. [1] ``SWEEP``: tag sweep in
+       progress. [2] ``REHASH``: hash apply in progress. [15:8] bag slots in
+       use (a sample of the bag taken into the lookup pipeline and the drain
+       not yet issued). [22:16] miss-queue entries in use. The fields show
+       the core at one moment between the read's address phase and its
+       response, up to two ``clk`` cycles late
    * - 0x00C
      - ``ROW_BASE_LO``
      - RW
-     - [31:7] row base address bits 31 to 7. [6:0] read as 0
+     - [31:7] row base address bits 31 to 7. [6:0] read as 0. A new value
+       applies to later reads, and rows already cached stay until the next
+       sweep
    * - 0x010
      - ``ROW_BASE_HI``
      - RW
-     - [7:0] row base address bits 39 to 32
+     - [7:0] row base address bits 39 to 32. A new value applies to later
+       reads, and rows already cached stay until the next sweep
    * - 0x014
      - ``RETRY_LIMIT``
      - RW
-     - [3:0] failed retries before retirement, reset value 2
+     - [3:0] failed retries before retirement, reset value 2. Compared with
+       a sample's failed retries at each of its errors, so a new value
+       applies from the next error
    * - 0x018
      - ``IRQ_STATUS``
      - RW1C
@@ -314,7 +327,7 @@ done), every access gets an ERROR response and a write has no effect.
    * - 0x02C
      - ``RETIRE_COUNT``
      - RO
-     - [8:0] rows retired
+     - [8:0] rows retired, saturating
    * - 0x030
      - ``INJECT``
      - RW
@@ -322,7 +335,8 @@ done), every access gets an ERROR response and a write has no effect.
        one parity bit inverted (bit 16 of data SRAM 0, written by the first
        beat of the slice), and clears itself when used.
        [1] ``ALWAYS``: every such slice. [3:2] partition. [4] ``MATCH``:
-       only slices of ``INJECT_ID``
+       only slices of the row that ``INJECT_ID`` named when the row's read
+       was issued
    * - 0x034
      - ``INJECT_ID``
      - RW
@@ -346,13 +360,14 @@ across an apply, and locked rows are unlocked by the sweep.
 Lock
 ----
 
-A lock command looks the ID up. A resident row gets its lock bit set
-(result 0). A row that is not resident, or whose way is reserved for a fill,
-gives result 1 and changes nothing, whatever the state of the other ways. A lock that would leave its set with no
-way that can be replaced (three ways locked or retired already) gives
-result 2. Unlock clears the lock bit of a resident row (result 0) or gives
-result 1. A lock command enters the lookup pipeline like a sample, in order
-with samples ahead of it, and takes a row slot.
+A lock command looks the ID up. A resident row gets its lock bit set (result
+0). A row that is not resident, or whose way is reserved for a fill, gives
+result 1 and changes nothing, whatever the state of the other ways. A lock
+that would leave its set with no way that can be replaced (the other three
+ways locked or retired already) gives result 2. A lock of a row that is locked
+already gives result 0. Unlock clears the lock bit of a resident row (result
+0) or gives result 1. A lock command enters the lookup pipeline like a sample,
+in order with samples ahead of it, and takes a row slot.
 
 Parity, retry and retirement
 ----------------------------
@@ -361,11 +376,13 @@ Each partition checks the parity of every slice that it reads and reports on
 ``sts_``. A sample with an error in partition p is refetched (the half row of
 p) and applied again in p only, reading the rewritten slice. After
 ``RETRY_LIMIT`` failed retries of one sample, the row is retired: its tag word
-gets valid clear and lock set, the sample is applied in p from the fetched
-beats, ``RETIRED`` is set, and the way is never chosen again until the next
-sweep. Other samples of that ID waiting in the same miss entry need every
-partition's slice, so the whole row is then fetched and they are applied in
-bypass.
+gets valid clear and lock set, ``RETIRED`` is set, and the way is never chosen
+again until the next sweep. After a retirement the failing sample is applied
+in p, and the other waiting samples in every partition, in bypass from the
+fill buffer. A half that they need and the buffer does not hold is read again
+(``mem_arlen`` 1), and the whole row (``mem_arlen`` 3) when the entry holds no
+half, as at ``RETRY_LIMIT`` 0, where the row retires at its first error before
+any refetch.
 A miss in a set with no replaceable way is served in bypass: the row is held
 in the fill buffer and every waiting sample is applied from it, without an
 install.
@@ -408,26 +425,27 @@ Resets
 ``rst_n`` resets the core domain: every register, queue, bag and read in
 flight. It is shared with the other ends of the index stream, the read port
 and the pooled stream (AMBA rule), so transfers in flight are discarded at
-both ends. While ``rst_n`` is low and until the tag sweep ends,
-``idx_tready``, ``mem_arvalid``, ``mem_rready`` and ``pool_tvalid`` are low.
-Configuration registers take their reset values. The sweep takes 64 cycles
-and starts after the reset synchronizer and the two registered stages of the
-reset fan-out release, four or five cycles after ``rst_n`` rises. ``idx_tready`` rises no later than 80 ``clk`` cycles after
+both ends. From the first ``clk`` edge at which ``rst_n`` is low until the tag
+sweep ends, ``idx_tready``, ``mem_arvalid``, ``mem_rready`` and
+``pool_tvalid`` are low. Configuration registers take their reset values. The
+sweep takes 64 cycles and starts after the reset synchronizer and the two
+registered stages of the reset fan-out release, four or five cycles after
+``rst_n`` rises. ``idx_tready`` rises no later than 80 ``clk`` cycles after
 ``rst_n`` rises. Register accesses are answered normally from 100 ``clk``
 cycles after ``rst_n`` rises.
 
 ``hrst_n`` resets only the AHB-Lite side and the request half of the crossing.
-The core keeps running with its last configuration. ``cfg_irq`` is low while
-``hrst_n`` is low and shows the core's interrupt state again within 8
-``hclk`` cycles after it rises. The AHB side leaves reset through its reset
-synchronizer on the second ``hclk`` rising edge after ``hrst_n`` rises. A
-transfer whose address phase is sampled on the third edge or later is served
-normally, and the master must not present one earlier (as the AHB-Lite master
-on the same reset does while it leaves its own reset). No request is raised
-into the ``clk`` domain during the first 8 ``hclk`` cycles after that, so an
-acknowledge left over from a transfer cut off by ``hrst_n`` cannot complete a
-new one. A register write in
-flight when either reset is asserted either completes whole or is dropped.
+The core keeps running with its last configuration. ``cfg_irq`` is low from
+the first ``hclk`` edge at which ``hrst_n`` is low until it rises, and shows
+the core's interrupt state again within 8 ``hclk`` cycles after it rises. The
+AHB side leaves reset through its reset synchronizer on the second ``hclk``
+rising edge after ``hrst_n`` rises. A transfer whose address phase is sampled
+on the third edge or later is served normally, and the master must not present
+one earlier (as the AHB-Lite master on the same reset does while it leaves its
+own reset). No request is raised into the ``clk`` domain during the first 8
+``hclk`` cycles after that, so an acknowledge left over from a transfer cut
+off by ``hrst_n`` cannot complete a new one. A register write in flight when
+either reset is asserted either completes whole or is dropped.
 
 Minimum lengths: ``rst_n`` low for at least 8 ``clk`` cycles and 4 ``hclk``
 cycles, and ``hrst_n`` low for at least 4 ``hclk`` cycles and 4 ``clk`` cycles.

@@ -171,7 +171,7 @@ no slot is lost, and a lone drain taking a slot for each bag of 32 samples
 would give 121.
 
 The sustained workload is defined as follows. The chapter Testbench gives how
-the bench generates it and the exact measuring window.
+the bench generates it.
 
 .. list-table::
    :header-rows: 1
@@ -199,11 +199,15 @@ the bench generates it and the exact measuring window.
    * - hash matrix
      - zero
      - zero
+   * - warm-up
+     - every hot ID once, in bags of 48, drained before the stream starts
+     - same
    * - measured
-     - samples accepted per 1,000 cycles over 10,000 cycles after 1,000
-       cycles of traffic
-     - the same over 5,000 cycles (one-sample bags) and 3,000 cycles
-       (two-sample bags)
+     - samples accepted on the index stream from cycle 1,000 to cycle 11,000
+       of the stream, times 1,000, divided by 10,000 and rounded down
+     - the same from cycle 600 to cycle 5,600 (one-sample bags), then, after
+       those bags have drained, from cycle 600 to cycle 3,600 of a stream of
+       two-sample bags
 
 The latency range needs at most 120 / 4 = 30 reads outstanding even at 100%
 misses, well within the 64 entries of the miss queue.
@@ -245,6 +249,9 @@ Victim choice and reservation
   into a way that already holds another ID.
 - A victim is never locked, retired or reserved. A miss whose set has no such
   way waits in the miss queue until one is released.
+- The victim is the first way from the set's replacement pointer on that is
+  not locked, retired or reserved, and the pointer then moves past it, so
+  four misses of a set after a sweep take its four ways.
 
 Fill and install
 ~~~~~~~~~~~~~~~~
@@ -328,16 +335,15 @@ The top then takes these steps:
 3. The sample is replayed for that partition alone and reads the data SRAM
    again. This is the retry. The other partitions do not apply it twice.
 4. After ``RETRY_LIMIT`` failed retries of one sample (2 after reset), the
-   row is retired. Its tag word gets valid clear and lock set, the sample is
-   applied from the fetched beats in the fill buffer, ``IRQ_STATUS.RETIRED``
-   is set and ``cfg_irq`` is raised if enabled. The way stays out of use until
-   the next sweep.
+   row is retired. Its tag word gets valid clear and lock set,
+   ``IRQ_STATUS.RETIRED`` is set and ``cfg_irq`` is raised if enabled. The
+   way stays out of use until the next sweep.
 
-Samples merged into the entry of a retired row may need slices of other
-partitions. The entry then fetches the missing half of the row into the fill
-buffer before they are applied. A set left without a replaceable way by
-retirement is served in bypass. The row is held in a fill-buffer row reserved
-at issue, and each replay carries its beats, without an install.
+The reads and bypass applies that follow a retirement are given in the chapter
+Interface, section Parity, retry and retirement. A set left without a
+replaceable way by retirement is served in bypass. The row is held in a
+fill-buffer row reserved at issue, and each replay carries its beats, without
+an install.
 
 The testbench reaches this path through the ports. ``INJECT`` inverts a parity
 bit in the next slice (or every slice) written in a chosen partition.
@@ -1045,3 +1051,10 @@ Interface counts one for each partition's report, 128. The dispatcher now
 passes the number of reporting partitions to the register, which adds it and
 saturates. The outline changed in the same round, to 418.296 by 216.00 um,
 and later to 434.280 by 216.00 um (section Floorplan).
+
+A third change followed two failing bench steps. In the ``locks`` run an
+unlock written while ``LOCK_CMD.BUSY`` read 1 replaced the lock that was
+waiting, and in the ``rehash`` run a ``HASH_APPLY`` write that landed in the
+cycle in which an apply ended started a second apply while ``CTRL[8]`` read 0.
+The register block now starts a lock command or an apply only while its busy
+bit is clear. The top then synthesizes to 50,793 cells.
