@@ -307,7 +307,7 @@ the fast corner.
      - margin in the top's SDC
    * - setup, slow corner
      - 55.0 ps (``chain_in_valid``)
-     - 17.8 to 33.1 ps
+     - 16.3 to 33.1 ps
      - 56 ps
    * - hold, fast corner
      - 20.1 ps (``chain_in_data[89]``)

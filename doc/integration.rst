@@ -326,37 +326,34 @@ The block is not signed off. The measured figures in this chapter come from
 top run 40 and partition run 42, on the earlier outline of 454.152 x 194.40 um
 (2.34 to 1, outside the floorplan check's 1.9 to 2.1), unless named
 otherwise. On the present outline the partition is signed off: its sign-off
-run (run 54) ends ``SIGNOFF PASS ebu_partition`` with 28 checks passed (setup
-+0.0355 ns, hold +0.0053 ns, slowest data pin 84.6 ps at the slow corner). The
-top has not been routed on either 2:1 outline. On the 418.296 x 216.00 um
-outline its detailed routes (runs 47, 51 and 57) did not converge in the
-column's middle. On the present outline, with the column 16 um wider, the
-die is 3.7% over the 90,500 um2 goal, and the first global route (run 59)
-overflowed in the central channel (the run records give the cause and the
-fix).
+run (run 61) ends ``SIGNOFF PASS ebu_partition`` with 29 checks passed (setup
++0.0355 ns, hold +0.0053 ns, slowest data pin 84.6 ps at the slow corner).
+The top has been taken to global route on the present outline with the
+present constraints (run 62: setup -0.024 ns, hold +0.014 ns, no overflow)
+and has not been routed in detail. The die is 3.7% over the 90,500 um2 goal,
+because the 120 um column of the outline before it did not route.
 
-The sign-off run of top run 40 ends ``SIGNOFF OPEN ebu_top`` with 26 checks
-passed. These remain open (``signoff/pending``):
+The sign-off run of top run 40 ended ``SIGNOFF OPEN ebu_top`` with 26 checks
+passed. Its open items stand in ``signoff/pending`` until the top is signed
+off on the present outline:
 
-- Setup misses by 0.074 ns at the slow corner in ``func`` on 426 endpoints
-  (TNS -8.26 ns), from ``u_dispatch.error_slot[0]`` to a tag SRAM's address.
-  Hold is met (+0.0003 ns). The output miss of 0.057 ns at ``scan_out[5]``
-  was measured against a 0.5 ns ``func`` budget on the scan ports that the
-  constraints no longer set, and has not been timed again.
-- 90 data pins exceed the 90 ps transition limit at the slow corner, the
+- Setup missed by 0.074 ns at the slow corner in ``func`` on 426 endpoints
+  (TNS -8.26 ns), from ``u_dispatch.error_slot[0]`` to a tag SRAM's address,
+  a path that a later RTL change removed.
+- 90 data pins exceeded the 90 ps transition limit at the slow corner, the
   worst at 0.120 ns.
-- 7 register clock pins exceed 40 ps at the typical corner, the worst at
+- 7 register clock pins exceeded 40 ps at the typical corner, the worst at
   71.3 ps (``l3_entry[3]``).
-- The sign-off drop check (version 1.6d) reads 2.62% on ``VDD`` and 2.38% on
-  ``VSS`` at the top's tag SRAMs, against 2.25% (the earlier version read
-  2.97% at the middle of ``u_part2``). The check in section Power, which
-  draws each partition's power at its V6 landings, reads 1.59% and 1.46% at
-  the same SRAMs; the difference has not been traced.
+- The sign-off drop check (version 1.6d) read 2.62% on ``VDD`` and 2.38% on
+  ``VSS`` at the top's tag SRAMs, against 2.25%. The check in section Power,
+  which draws each partition's power at its V6 landings, read 1.59% and
+  1.46% at the same SRAMs. The difference has not been traced.
 
-The project's checks add three items. The clock trunk of the top has 77.0% of
-its ``clk`` wire (51.1% for ``hclk``) on M6 and M7 against 95%; the
-partition's trunk is at 95.3% on M5 and M6 (run 54). The flat timing of both levels misses hold
-by 2.0 ps at the fast corner into ``u_part2/chain_out_ready``, which sign-off
-passes at +10.25 ps, because the partition's timing model reads hold at its
-inputs about 12 ps better than flat timing. The top's SDC now keeps 15 ps
-more hold uncertainty at the partitions' clock pins (chapter Constraints).
+The project's checks add two items of run 40. The top's clock trunk had
+77.0% of its ``clk`` wire (51.1% for ``hclk``) on M6 and M7 against 95%; the
+partition's trunk is at 95.3% on M5 and M6 (run 61). The flat timing of both
+levels missed hold by 2.0 ps at the fast corner into
+``u_part2/chain_out_ready``, with a model margin of 15 ps at the time. The
+top's SDC sets margins of 56 ps for setup and 21 ps for hold at the
+partitions' clock pins, measured at every input pin (chapter Constraints,
+section Model margins).

@@ -728,3 +728,23 @@ paths.
      - 
      - ``ebu_top_outline.rst``
 
+   * - 61
+     - partition rebuilt by make from the committed files on a new build machine, 8 threads (run 54's flow)
+     - final, sign-off run: PASS (29 passed), every figure equal to run 54's
+     - +0.0355
+     - 0
+     - +0.0053
+     - 0
+     - 0 (router, DRC, LVS clean)
+     - 4,025 (57.6%)
+     - ``ebu_top_constraints.rst``
+   * - 62
+     - top by make on run 61's views: the register block's change after two failing bench steps (``locks``: an unlock written while ``LOCK_CMD.BUSY`` read 1 replaced the waiting lock; ``rehash``: a ``HASH_APPLY`` write at the end of an apply started a second one), setup uncertainty of 91 ps and hold of 31 ps at the partitions' clock pins, ``hclk`` synchronous to ``clk`` in ``shift``
+     - global route (placement -0.007 ns, tree stage +0.011 ns and +0.011 ns hold)
+     - -0.024
+     - -0.046
+     - +0.014
+     - 0
+     - not routed
+     - 13,047 (76.3%)
+     - ``ebu_top_constraints.rst``

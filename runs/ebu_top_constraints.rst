@@ -1,0 +1,144 @@
+Register block and top constraints, runs 61 and 62
+===================================================
+
+Three faults of the top needed a change to its RTL or its SDC, made together
+so that the top is laid out once with all of them. The partition is not
+touched.
+
+Lock command and hash apply written while busy
+----------------------------------------------
+
+Two new bench steps failed on the frozen RTL, at four and at two lanes:
+
+.. code-block:: text
+
+   locks   +seed=5   BENCH FAIL   lock of 0863531e gave result 0, expected 2 (at 10483000 ps)
+   rehash  +seed=12  BENCH FAIL STATUS reads 00000006 with REHASH set after CTRL.HASH_APPLY read 0 (at 8495000 ps)
+
+In ``locks`` a lock waits behind a bag that is held for a drain credit while
+``pool_tready`` is low, and an unlock of another row is written while
+``LOCK_CMD.BUSY`` reads 1. The register block raised ``lock_request`` for
+the second write as well, and the dispatcher loaded the unlock over the
+waiting lock. In ``rehash`` a second ``HASH_APPLY`` write is placed at each
+cycle from three before to three after the end of an apply. Landing in the
+cycle in which the apply ended, it started a second apply, and the
+completion cleared ``CTRL[8]`` while that apply ran. The register block now
+starts either only while its busy bit is clear. Both steps pass with the
+change, at four and two lanes, and the other ten runs pass unchanged. The top
+then synthesizes to 50,793 cells.
+
+Uncertainty at the partitions' clock pins
+-----------------------------------------
+
+The top SDC set ``set_clock_uncertainty -hold 25`` on ``u_part*/clk``. A pin's
+uncertainty replaces the clock's for every check clocked through the pin, so
+the setup checks at the partitions' inputs carried none. Every top setup
+figure since then counted the command bus, the drain chain links, the
+partitions' resets and ``chain_out_ready`` 35 ps too well.
+
+The margin for the partition's timing model was measured at every input pin
+by ``make check-model-margin`` on the partition of run 61 (constraints
+chapter, section Model margins). The model carries no derates, so it is
+optimistic by about a tenth of the path inside the partition:
+
+.. code-block:: text
+
+   pins                     setup, slow corner     hold, fast corner
+   chain_in_valid           55.0 ps                14.8 ps
+   chain_in_data (256)      30.5 to 54.6 ps        13.7 to 20.1 ps
+   chain_out_ready          46.1 ps                11.0 ps
+   rst_n, part_id           30.3 to 34.2 ps        10.4 to 10.5 ps
+   cmd_* (324)              16.3 to 33.1 ps         8.2 to 13.7 ps
+   scan_in (4)              19.6 to 21.2 ps        10.8 to 11.3 ps
+   all 594, median          27.0 ps                11.2 ps
+
+   check_model_margin: FAIL setup margin: the model reads setup up to 55.0 ps better than the partition (chain_in_valid), the top's margin is 0 ps
+   check_model_margin: FAIL hold margin: the model reads hold up to 20.1 ps better than the partition (chain_in_data[89]), the top's margin is 15 ps
+
+The top SDC now sets 35 + 56 ps for setup and 10 + 21 ps for hold at those
+pins, and the check passes. The earlier hold margin of 15 ps came from one
+endpoint of run 40's flat timing (``chain_out_ready``) and was 5.1 ps short
+at the drain chain's data pins. The model's clock-to-output arcs are cell
+delays and take the grade's late derate at the top (``sts_valid``: 399.20 ps
+against 362.9 ps in the view, a factor of 1.10).
+
+The lockup latch in shift
+-------------------------
+
+In ``shift`` the top kept ``clk`` and ``hclk`` asynchronous, so the path from
+the lockup latch into the first ``hclk`` flop was only bounded and had no
+hold check. ``hclk`` is now timed as synchronous to ``clk`` in ``shift``, and
+the crossing bounds start only at edge-triggered ``clk`` registers.
+``make check-sdc-ebu_top`` on run 62's global placement, with the SDC before
+and after:
+
+.. code-block:: text
+
+   before  check_sdc: FAIL u_part0 setup: the path to u_part0/cmd_fill_data[251] reports no clock uncertainty
+           (and the same at u_part1 to u_part3; both model margin variables missing)
+   before  check_sdc: FAIL scan_lockup_0 setup: to u_cfg.request_data[7]$_DFFE_PP_/SI, captured by hclk, a path delay bound, slack 1116.2 ps
+   before  check_sdc: FAIL scan_lockup_0 hold: no timed hold path from the latch
+   after   check_sdc: pass u_part0 setup: u_part0/cmd_fill_data[251] carries 91.0 ps of setup uncertainty, at least 91 ps wanted
+   after   check_sdc: pass u_part0 hold: u_part0/rst_n carries 31.0 ps of hold uncertainty, at least 31 ps wanted
+   after   check_sdc: pass scan_lockup_0 setup: to u_cfg.request_data[7]$_DFFE_PP_/SI, captured by hclk, a register check, slack 433.7 ps
+   after   check_sdc: pass scan_lockup_0 hold: to u_cfg.request_data[7]$_DFFE_PP_/SI, captured by hclk, a register check, slack 8070.3 ps
+
+The slacks are from the global placement, with no clock tree. OpenSTA passes
+no edge through a clock gate whose enable is held at 1, as ``scan_en`` holds
+it in ``shift``, so the check takes the case analysis off for this question.
+
+Run 61: the partition rebuilt
+-----------------------------
+
+The build machine was replaced, so the partition was rebuilt from the
+committed files by ``make`` on 8 threads, in about 40 minutes to its views.
+Its sign-off run repeats run 54 to the last digit:
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup_slack_ns=0.035517 hold_slack_ns=0.005331 power_mw=54.283 cell_area_um2=3936.5 synth_cells=18154
+
+Run 62: the top by make
+-----------------------
+
+The top was built by ``make`` on 8 threads from run 61's views, with the
+register block's change and the new SDC, in a second checkout of the same
+files whose build folder then served the first. Its settings are those of
+trial 60a (no spread after the repair).
+
+.. code-block:: text
+
+   stage        setup WNS   setup TNS   hold WNS   cells    utilization
+   place        -0.007 ns   -0.011 ns   -0.015 ns  76,174   74.5%
+   clock tree   +0.011 ns    0          +0.011 ns  84,768   76.0%
+   global route -0.024 ns   -0.046 ns   +0.014 ns  86,752   76.3%
+
+   trial 60a, for comparison (run 59's synthesis, setup uncertainty 0 and hold 25 ps at the partitions' pins)
+   clock tree   +0.013 ns               -0.031 ns  84,325
+   global route -0.018 ns   -0.132 ns   -0.033 ns  86,196
+
+The placement stage moved seven input-port registers beside their ports,
+``credit_return`` (373.7 um, to ``pool_tready``) and, new with this netlist,
+the ingress head's tag and last-sample registers (112 to 134 um, to
+``idx_tdata[52:48]`` and ``idx_tlast``). The tree stage's setup repair
+started from -220.6 ps on 1,352 endpoints and ended at +10.0 ps, and its hold
+repair from -125.5 ps on 5,266 endpoints (scan inputs in the miss queue, and
+``mem_rdata`` and ``idx_tdata`` into their port registers). The first global
+route ended without overflow after two extra iterations (M2 43.4%, M3 43.8%,
+M4 30.3% used, 1,136,851 um of wire).
+
+With 91 ps of setup uncertainty at their clock pins, no path into a
+partition is among the global route's worst. Those are clock-gate enables in
+the column and two port-side registers:
+
+.. code-block:: text
+
+   _86403_/ENA (ICGx1_ASAP7_75t_R)                        -23.68   from u_miss_queue.stage[0][1], clock gate 205 ps earlier than the launch
+   u_dispatch.credit_back$_SDFF_PN0_/D                     -5.79
+   _86381_/ENA, _86408_/ENA, _86371_/ENA, _86397_/ENA      -4.08 to -2.19
+   u_fetch.send_target[0]$_SDFFE_PN0P_/D                   -2.86
+
+.. image:: ebu_top_place_run62.png
+
+Run 62 after placement, cell density by bin.

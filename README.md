@@ -8,47 +8,44 @@ port, and pools every bag in FP32 across four identical `ebu_partition`
 instances under `ebu_top`, each owning 16 of a row's 64 dimensions. Pooled
 vectors leave on a 512-bit AXI4-Stream, and configuration is a 32-bit
 AHB-Lite slave. The target is ASAP7 at 800 MHz for a seven-year long-life
-grade. The design is not signed off: on the present outline the partition
-passes sign-off (run 54), and the top has not been routed.
+grade. The design is not signed off: the partition passes sign-off (run 61),
+and the top has been taken to global route on the present outline (run 62)
+but not yet routed in detail.
 
-![the top after routing](runs/ebu_top_route_run40.png)
+![the top after placement](runs/ebu_top_place_run62.png)
 
-The picture is `ebu_top` after detailed routing (run 40 of runs/runs.rst), on
-the earlier outline of 454.152 x 194.40 um: the top column in the west, the
-four partitions in two rows facing the central channel, the east strip with
-the pooled-vector pins. The present outline is 434.280 x 216.00 um (2.01 to
-1, 93,805 um2, 3.7% over the specification's 90,500 um2). On the 418.296 um
-outline before it the top's detailed routes (runs 47, 51 and 57) did not
-converge in the column's middle, so the column was widened from 120 to 136
-um; the top has been placed and taken through the tree stage on it (run 59),
-and its first global route overflowed in the central channel.
+The picture is `ebu_top` after placement (run 62 of runs/runs.rst), cell
+density by bin: the top column in the west, the four partitions in two rows
+facing the central channel, and the east strip with the pooled-vector pins.
+The die is 434.280 x 216.00 um (2.01 to 1, long side north, 93,805 um2, 3.7%
+over the specification's 90,500 um2).
 
 ## Targets and results
 
-Partition figures are from run 54 on the present outline, top figures from run
-40, the last top routed, on the earlier outline. The partition's sign-off run
-was made on the files of commit e36f205, the top's on the frozen RTL of commit
-5d01209, before the two RTL changes and the new settings described below.
+Partition figures are from run 61, whose sign-off run repeats run 54's to the
+last digit. Top layout figures are from run 62's global route where it has
+them, and otherwise from run 40, the last top routed and signed off, on the
+earlier outline of 454.152 x 194.40 um and the frozen RTL of commit 5d01209.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.0355 ns; top -0.074 ns, 426 endpoints (open) | sign-off, runs 54 and 40 |
-| hold at FF | met | partition +0.0053 ns; top +0.0003 ns; flat -2.0 ps into a partition's input (open) | sign-off, runs 54 and 40; `make flat-timing` on run 40 with run 42's partition |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.0355 ns; top -0.024 ns at global route (TNS -0.046 ns), not yet routed (open) | sign-off, run 61; flow, run 62 |
+| hold at FF | met | partition +0.0053 ns; top +0.014 ns at global route | sign-off, run 61; flow, run 62 |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
-| partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 52.4% placed, 57.6% routed | run 54 |
-| top size | at most 54,000 cells synthesized | 50,714 at flow synthesis (estimate 18,000) | commit d568735 |
-| outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 434.280 x 216.00 um, 2.01 to 1 (93,805 um2, over the goal: open) | `make check-floorplan`, runs 54 and 59 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean on the earlier outline | sign-off, runs 54 and 40 |
-| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.545% VDD, 0.499% VSS (M5 straps every 4.32 um; 0.793% on VSS in run 45); top: sign-off 1.6d 2.62% VDD and 2.38% VSS at the tag SRAMs (open), the project's `make check-ir-ebu_top` 1.59% and 1.46% | sign-off, runs 54 and 40 |
-| clock slew | 40 ps | partition met, worst 24.3 ps at TT; top: 7 register clock pins over 40 ps at TT, worst 71.3 ps (open) | sign-off, runs 54 and 40 |
-| data slew | 90 ps | partition met, worst 84.6 ps at SS; top 90 pins over at SS, worst 0.120 ns (open) | sign-off, runs 54 and 40 |
-| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 95.3%; top 77.0% (clk) and 51.1% (hclk) (open) | `make check-trunk-LEVEL`, runs 54 and 40 |
-| SLVT share | at most 28% | partition 1.3%, top 13.1% | `make check-vt-LEVEL`, runs 54 and 40 |
+| partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 52.4% placed, 57.6% routed | run 61 |
+| top size | at most 54,000 cells synthesized | 50,793 at flow synthesis (estimate 18,000) | run 62 |
+| outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 434.280 x 216.00 um, 2.01 to 1 (93,805 um2, over the goal: open) | `make check-floorplan`, runs 61 and 62 |
+| DRC, LVS, antennas, routing | clean | partition clean; top: global route without overflow, not routed in detail | sign-off, run 61; flow, run 62 |
+| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.545% VDD, 0.499% VSS; top on the earlier outline 2.62% VDD and 2.38% VSS at the tag SRAMs (open), the project's `make check-ir-ebu_top` 1.59% and 1.46% | sign-off, runs 61 and 40 |
+| clock slew | 40 ps | partition met, worst 24.3 ps at TT; top on the earlier outline 7 register clock pins over 40 ps at TT (open) | sign-off, runs 61 and 40 |
+| data slew | 90 ps | partition met, worst 84.6 ps at SS; top on the earlier outline 90 pins over at SS (open) | sign-off, runs 61 and 40 |
+| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 95.3%; top on the earlier outline 77.0% (clk) and 51.1% (hclk) (open) | `make check-trunk-LEVEL`, runs 61 and 40 |
+| SLVT share | at most 28% | partition 1.3%, top 14.3% at global route | runs 61 and 62 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 98.7% and 98.0% | `signoff run --only coverage` |
-| mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit d568735 |
-| mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors cannot change a port (chapter Testbench) | `signoff run --only mutants`, commit d568735 |
+| mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff run --only mutants` |
+| mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors cannot change a port (chapter Testbench) | `signoff run --only mutants` |
 | protocol models | no error, under five minutes each | pass, 139 s and 89 s | `make model` |
 | lanes | 4 planned, 2 accepted | 4 (two lanes miss latency and throughput, see the review table) | rtl/ebu_pkg.sv |
 
@@ -58,72 +55,45 @@ The RTL of both levels, the specification, the protocol models, the
 self-checking bench with its reference model, the flow from synthesis to GDS
 with an ECO stage on the routed database, the hand-off views and the project's
 own checks are in place. RTL freeze is declared in the specification (chapter
-Specification, section RTL freeze); two changes followed it, each with its
-reason: the miss queue's release pick, which took the top's worst setup path
-off the tag SRAMs' addresses (run 40's sign-off report), and the parity
-counter, which now counts every partition's report as the interface chapter
-states (a failing bench step).
+Specification, section RTL freeze), which lists the three changes that
+followed it and the report or failing bench step behind each.
 
-The outline is now 434.280 x 216.00 um, 2.01 to 1 with the long side north
-(it was 2.34 to 1, then 1.94 to 1 with a narrower top column). The partition
-(run 54, by `make` at commit e36f205) is routed clean to GDS and signed off:
-`SIGNOFF PASS ebu_partition: 28 passed` (setup +0.0355 ns, hold +0.0053 ns,
+The partition is routed clean to GDS and signed off: `SIGNOFF PASS
+ebu_partition: 29 passed` (run 61: setup +0.0355 ns, hold +0.0053 ns,
 slowest data pin 84.6 ps at SS, static drop 0.545% and 0.499%, routing, DRC,
 LVS, clocks, power 54.28 mW). Its clock trunk is at 95.3% on M5 and M6, SLVT
-1.3%, and its floorplan and scan shift checks pass. Run 49's 40 slow pins were
-closed at their causes: the tree stage now splits clock branch nets whose
-buffer loads spread over 30 um (the drain's gated roots each drove sixteen
-leaf buffers), and the global route stage sizes up drivers whose nets its last
-hold repair left slow, in place of another slew repair
-(runs/ebu_partition_route.rst, runs 50 to 54).
+1.3%, and its floorplan and scan shift checks pass.
 
-The top has not been routed on a 2:1 outline. With a 120 um column (418.296
-um die) its detailed routes did not converge (runs 47, 51 and 57; run 57 had
-5,038 violations after ten iterations, almost all in the column's middle).
-The column's wire comes from the miss queue's 64 flop entries, read through
-eight one-hot read ports; a measured study of those ports found about 6% of
-the queue's logic removable, at a loss of throughput, so the column was
-widened to 136 um instead, and the die is now 3.7% over its area goal (open in
-`signoff/pending`). On the wider column (runs 58 and 59) the placement stage
-moves input-port registers beside their ports (the credit register had been
-placed 382 um from `pool_tready`), and its spread of the repaired placement
-leaves the column's middle at 46% against run 57's 51.5%. Run 59's tree stage
-ended at -0.032 ns and +0.010 ns with that middle at 50.5% (run 57: 56.4%),
-but its global route overflowed in the central channel, because the spread
-had also moved the command bus's repeaters and split its trees in the column
-(616 nets crossing the channel against 422). The spread now holds the cells
-east of the partitions in place (403 crossings). Run 60 by make with it ends
-its tree stage with the column's middle at 49.0% but setup at -0.086 ns (TNS
--14.0 ns), while a trial without any spread meets setup (+0.013 ns) with the
-middle at 56.8%, as full as run 57's, and its first global route ends
-without overflow. Run 60's placement lies in vertical stripes of dense and
-sparse rows, so the top's settings now leave the spread off. Neither is
-detail routed yet; runs/ebu_top_outline.rst has the runs, the trials and the
-figures. The last
-routed top, run 40 on the earlier outline, ended `SIGNOFF OPEN ebu_top: 26
-passed`, with these items open and listed in `signoff/pending`:
+The top's constraints set 91 ps of setup and 31 ps of hold uncertainty on the
+checks clocked at the partitions' clock pins: the clock's 35 ps and 10 ps
+plus margins for the partition's timing model, which carries no derates and
+reads up to 55.0 ps (setup) and 20.1 ps (hold) better than the partition
+(`make check-model-margin`, constraints chapter). In scan shift `hclk` is
+timed as synchronous to `clk`, so that the lockup latch's path into the
+`hclk` flops is checked (`make check-sdc-ebu_top`). Run 62 is the top by
+`make` with these constraints: it meets setup and hold after the tree stage
+(+0.011 ns and +0.011 ns) and ends its global route without overflow at
+-0.024 ns (clock-gate enables in the column) and +0.014 ns
+(runs/ebu_top_constraints.rst). It has not been routed in detail, so the top
+has no sign-off on this outline. The 120 um column of the outline before it
+did not route (runs 47, 51 and 57, runs/ebu_top_outline.rst), which is why the
+column is 136 um and the die is over its area goal.
 
-- slack: setup -0.074 ns at SS (426 endpoints), the worst path through the
-  miss queue's shared entry pick into a tag SRAM's address, now removed in
-  the RTL; hold is met;
-- electrical: 90 data pins over 90 ps at SS, in four classes (runs/ebu_top_route.rst);
-- clocks: 7 register clock pins over 40 ps at TT on one leaf repair buffer;
-- ir: 2.62% on VDD and 2.38% on VSS against 2.25%, read by sign-off 1.6d on
-  run 40's unchanged inputs, the worst at the top's own tag SRAMs in the
-  column (the earlier sign-off version read 2.97% at a partition's middle,
-  which the row had put down to the check's treatment of the partitions'
-  pins). The row is now a plain open item: the project's own check `make
-  check-ir-ebu_top` (tests/ir_spread.tcl), which draws each partition's power
-  at the V6 arrays on its own pins, reads 1.59% with its worst at the same
-  SRAMs, and the difference has not been traced.
+Every open item stands in `signoff/pending` under the item that fails. Those
+of the top's sign-off (slack, electrical, clocks, ir) still carry run 40's
+figures from the earlier outline, as do the project's trunk and flat timing
+checks of the top:
 
-The present outline adds a fifth open item, `goals`: the die is 93,805 um2
-against the specification's 90,500 um2, the price of the 136 um column.
-
-The own checks add the top's trunk share (77.0% for clk, with pin access,
-delay-cell chains and clock-gate outputs as its causes) and the flat timing
-(hold -2.0 ps into a partition's input pin, where the partition's timing
-model reads 12 ps better than flat timing) as open.
+- slack: setup -0.074 ns at SS (426 endpoints), through a path that a later
+  RTL change removed;
+- electrical: 90 data pins over 90 ps at SS;
+- clocks: 7 register clock pins over 40 ps at TT;
+- ir: 2.62% on VDD and 2.38% on VSS against 2.25%, at the top's tag SRAMs,
+  where the project's `make check-ir-ebu_top` reads 1.59% and 1.46%;
+- goals: the die is 93,805 um2 against 90,500 um2, the price of the 136 um
+  column;
+- the trunk share (77.0% for clk) and the flat timing (hold -2.0 ps into a
+  partition's input pin, with a hold margin of 15 ps at the time).
 
 ## Hand-off views
 
@@ -177,7 +147,7 @@ top's views have not been written on this outline.
 | signoff/ | sign-off configurations, the locked limits, the feed points and the list of open items |
 | doc/ | the specification, interface, integration notes, control, protocol models, testbench, constraints and review table |
 | runs/ | the table of runs, run records, pictures and report excerpts |
-| tests/ | the project's own checks (scan shift, four-state reset, hit latency, floorplan, SLVT, trunk layers, flat timing, the top's static drop with the partitions' power spread, the miss queue's release pick), unit benches and test cases |
+| tests/ | the project's own checks (scan shift, four-state reset, hit latency, floorplan, SLVT, trunk layers, flat timing, the top's static drop with the partitions' power spread, the miss queue's release pick, the partition model's margins, the top's constraint cases), unit benches and test cases |
 
 ## Tools
 
