@@ -453,8 +453,8 @@ Bags stay open, and drains go on during the apply.
 
 ``stop`` holds ``idx_tready`` low. ``status_idle`` is high when no sample is
 held in ``ebu_ingress``, the pipeline, the miss queue or the report window,
-no read or fill beat is outstanding, no bag is open, no lock is pending and
-every credit is back.
+no read or fill beat is outstanding, no bag is open, no lock is pending, no
+apply or sweep is in progress and every credit is back.
 
 Rules at shared resources
 -------------------------

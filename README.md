@@ -132,7 +132,7 @@ the present outline: on run 42 the Liberty and LEF views were byte-identical
 to the flow's views that run 40's top sign-off read, and on both runs the
 SPEF matched the flow's `6_final.spef` except for its `*DATE` line. On the
 present outline, `make handoff-ebu_partition` wrote the partition's views of
-run 54 after its sign-off run, whose database, GDS and SDC it matched; the
+run 61 after its sign-off run, whose database, GDS and SDC it matched; the
 top's views have not been written on this outline.
 
 ## Layout of the repository
