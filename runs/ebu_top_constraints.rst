@@ -139,6 +139,23 @@ the column and two port-side registers:
    _86381_/ENA, _86408_/ENA, _86371_/ENA, _86397_/ENA      -4.08 to -2.19
    u_fetch.send_target[0]$_SDFFE_PN0P_/D                   -2.86
 
+Flat timing was tried on the global route's netlist, with parasitics
+estimated from placement, and run 61's partition netlists with their
+extraction (the dry run of ``make flat-timing``, by hand). With the
+partitions as netlists, ``u_part*/clk`` are hierarchical pins, and OpenSTA
+applies the clock's own 35 ps and 10 ps there, so the model margins play no
+part in flat timing.
+
+.. code-block:: text
+
+   check_flat: DRY RUN on placed databases with estimated parasitics, setup at slow: WNS 1.7 ps, TNS 0.0 ps, not judged
+   check_flat: DRY RUN on placed databases with estimated parasitics, hold at fast: WNS 5.3 ps, TNS 0.0 ps, not judged
+
+   worst path through              setup at slow   hold at fast
+   u_part2/chain_out_ready         +589.1 ps       +47.8 ps
+   u_part0/cmd_valid               +330.9 ps       +285.5 ps
+   u_part0/chain_in_data[89]       +508.0 ps       +202.9 ps
+
 .. image:: ebu_top_place_run62.png
 
 Run 62 after placement, cell density by bin.
