@@ -156,6 +156,36 @@ part in flat timing.
    u_part0/cmd_valid               +330.9 ps       +285.5 ps
    u_part0/chain_in_data[89]       +508.0 ps       +202.9 ps
 
+The detailed route (8 threads, peak 33.4 GB) was started on the global route
+database and had reached its iteration 7 when the session ended; it did not
+finish, and nothing after it was run. Its violations by iteration, with those
+of the router's reports (every second iteration) in the column's window x 60
+to 100 um, y 100 to 120 um, at the height of the central channel:
+
+.. code-block:: text
+
+   iteration   violations   in the window
+   0           53,833
+   1           26,547
+   2           24,989       9,603 of 23,294 in the report
+   3           10,317
+   4            8,219       6,895
+   5            7,491
+   6            6,748       6,179 (4,536 in x 70 to 90 um, y 110 to 120 um)
+
+   run 40 (earlier outline, routed clean): 15,228 after iteration 2
+   run 47 (120 um column, not converged):  43,048 after iteration 2
+   run 57 (120 um column, not converged):   5,038 after iteration 10
+
+By iteration 6 nine in ten violations lie in one spot of 20 by 10 um at the
+column's east middle, mostly end-of-line keep-out, shorts and spacing on M2
+to M4. The global route database holds 154.6 um2 of cells in the 240 um2 of
+x 70 to 90 um, y 108 to 120 um, and 794 of them are repair buffers (446
+``wire``, 183 ``gain``, 96 ``load_slew``, 66 ``max_length``) against 77 cells
+of the miss queue: the repair stages stack the repeaters of many long nets at
+the point where they leave the column for the central channel. That spot, not
+the column as a whole, is what the next run has to relieve.
+
 .. image:: ebu_top_place_run62.png
 
 Run 62 after placement, cell density by bin.

@@ -740,11 +740,11 @@ paths.
      - ``ebu_top_constraints.rst``
    * - 62
      - top by make on run 61's views: the register block's change after two failing bench steps (``locks``: an unlock written while ``LOCK_CMD.BUSY`` read 1 replaced the waiting lock; ``rehash``: a ``HASH_APPLY`` write at the end of an apply started a second one), setup uncertainty of 91 ps and hold of 31 ps at the partitions' clock pins, ``hclk`` synchronous to ``clk`` in ``shift``
-     - global route (placement -0.007 ns, tree stage +0.011 ns and +0.011 ns hold)
+     - global route (placement -0.007 ns, tree stage +0.011 ns and +0.011 ns hold); detailed route stopped by the end of the session after iteration 6 with 6,748 violations, nine in ten in one 20 by 10 um spot of repair buffers at the column's east middle
      - -0.024
      - -0.046
      - +0.014
      - 0
-     - not routed
+     - 6,748 after iteration 6 (not finished)
      - 13,047 (76.3%)
      - ``ebu_top_constraints.rst``
