@@ -329,8 +329,9 @@ otherwise. On the present outline the partition is signed off: its sign-off
 run (run 61) ends ``SIGNOFF PASS ebu_partition`` with 29 checks passed (setup
 +0.0355 ns, hold +0.0053 ns, slowest data pin 84.6 ps at the slow corner).
 The top has been taken to global route on the present outline with the
-present constraints (run 62: setup -0.024 ns, hold +0.014 ns, no overflow)
-and has not been routed in detail. The die is 3.7% over the 90,500 um2 goal,
+present constraints (run 62: setup -0.024 ns, hold +0.014 ns, no overflow).
+Its detailed route was stopped unfinished, with 6,748 violations after
+iteration 6, almost all in one spot of the column. The die is 3.7% over the 90,500 um2 goal,
 because the 120 um column of the outline before it did not route.
 
 The sign-off run of top run 40 ended ``SIGNOFF OPEN ebu_top`` with 26 checks

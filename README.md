@@ -74,8 +74,10 @@ timed as synchronous to `clk`, so that the lockup latch's path into the
 `make` with these constraints: it meets setup and hold after the tree stage
 (+0.011 ns and +0.011 ns) and ends its global route without overflow at
 -0.024 ns (clock-gate enables in the column) and +0.014 ns
-(runs/ebu_top_constraints.rst). It has not been routed in detail, so the top
-has no sign-off on this outline. The 120 um column of the outline before it
+(runs/ebu_top_constraints.rst). Its detailed route was stopped unfinished
+after iteration 6 with 6,748 violations, nine in ten of them in one 20 by 10
+um spot at the column's east middle where the repair stages had stacked 794
+buffers, so the top has no sign-off on this outline. The 120 um column of the outline before it
 did not route (runs 47, 51 and 57, runs/ebu_top_outline.rst), which is why the
 column is 136 um and the die is over its area goal.
 
