@@ -15,9 +15,8 @@ proc finish {} {
     exit 0
 }
 
-# The partition's timing model is judged against the partition itself at each input pin, in the
-# environment in which the model was written: a clock edge at the clock pin, no uncertainty, no input
-# delay and the same transitions. The requirement at a pin is the period less the slack of its worst
+# The partition's timing model is judged against the partition itself at each input pin, both timed
+# alike: a clock edge at the clock pin, no uncertainty, no input delay and the same transitions. The requirement at a pin is the period less the slack of its worst
 # path, for setup at the slow corner and the negated hold slack at the fast corner. The flat side
 # carries the grade's derates; the difference is what the top's margins at the partitions' clock pins
 # must cover.
