@@ -182,9 +182,14 @@ column's east middle, mostly end-of-line keep-out, shorts and spacing on M2
 to M4. The global route database holds 154.6 um2 of cells in the 240 um2 of
 x 70 to 90 um, y 108 to 120 um, and 794 of them are repair buffers (446
 ``wire``, 183 ``gain``, 96 ``load_slew``, 66 ``max_length``) against 77 cells
-of the miss queue: the repair stages stack the repeaters of many long nets at
-the point where they leave the column for the central channel. That spot, not
-the column as a whole, is what the next run has to relieve.
+of the miss queue. Tracing those buffers back to their drivers on the
+placement database (611 drivers) finds the fanout trees of the miss queue's
+read-port selects: NAND2, NOR2 and OR4 drivers whose OA222 multiplexer loads
+spread over x 50 to 97 um and y 96 to 141 um. Placement's repair roots each
+tree at the middle of its loads, so the trees' first buffers (``gain``, then
+``max_length`` and ``wire``) of hundreds of nets land within a few um of one
+another. The scan enable's fanout tree has another 50 buffers there. That
+spot, not the column as a whole, is what the next run has to relieve.
 
 .. image:: ebu_top_place_run62.png
 

@@ -11,5 +11,12 @@
 # of them in the column's middle (x 60 to 80 um, y 80 to 120 um), and iterations 7 and 8 both ended
 # at 227. The router now runs on to its iteration 24, the 25th, since its schedule changes the
 # rip-up and marker costs in the later iterations; whatever is left is kept for sign-off to count.
-set route_end_iteration 24
+#
+# On the present outline that schedule takes longer than a working session: run 62 had 6,280
+# violations after iteration 7 (about 2 h 30 min), nine in ten in the column's middle, and run 63,
+# with the crowded bins relieved at the global route stage, followed it (53,872, 27,003 and 28,029
+# after iterations 0 to 2). The present pass to sign-off therefore ends the router after its
+# iteration 2, the third, and keeps the violations for sign-off's DRC, LVS and routing checks to
+# count, so that the rest of sign-off reads the present outline's extracted wires.
+set route_end_iteration 2
 set route_keep_violations 1
