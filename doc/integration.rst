@@ -142,35 +142,33 @@ tree is balanced to the insertion delay inside the partitions, so the
 registers of both levels see about the same ``clk`` latency. ``hclk`` drives
 the top column only.
 
-The figures below were measured by sign-off on top run 40 (die 454.152 x
-194.40 um) at the slow, typical and fast corners. Arrivals are counted from
-the clock pin to the clock pins of the top's registers, 11,388 for ``clk`` and
-93 for ``hclk``. The port offset is the largest difference between the mean
-and the arrival at a port register (1,668 for ``clk``, 79 for ``hclk``),
-against the sign-off limits of 62.5 ps and 125 ps in ``func``. The figures in
-``shift`` are the same.
+The figures below were measured by sign-off on top run 63 (present outline,
+434.280 x 216.00 um, a first pass of detailed routing) at the slow, typical and
+fast corners. Arrivals are counted from the clock pin to the clock pins of the
+top's registers, 11,495 in all. The port offset is the largest difference
+between the mean and the arrival at a port register (1,667 for ``clk``, 79 for
+``hclk``), against the sign-off limits of 62.5 ps and 125 ps in ``func``. The
+figures in ``shift`` are the same. Sign-off gives the skew over all registers
+as one figure, 130 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - mean arrival, SS, TT, FF
-     - skew over all registers
-     - port offset
+     - port offset, SS, TT, FF
    * - ``clk``
-     - 534, 404, 329 ps
-     - 157, 116, 91 ps
-     - 32.2, 25.6, 21.1 ps
+     - 518, 393, 321 ps
+     - 64.5 (over the limit: open), 49.9, 41.7 ps
    * - ``hclk``
      - 132, 97, 78 ps
-     - 12, 6, 3 ps
-     - 7.8, 3.6, 1.6 ps
+     - 8.0, 3.4, 2.0 ps
 
 The chip must balance its ``clk`` and ``hclk`` to these insertion delays,
 because the port budgets count from the mean clock arrival at the registers.
 The clock nets inside the block are held to a 40 ps transition, and the chip
 should deliver each clock with a transition no slower than that at the pin.
-These figures will change once a clock tree is built on the present outline.
+The slowest register clock pin reads 34.5 ps at the typical corner.
 
 Resets and quiesce
 ------------------
@@ -290,18 +288,18 @@ the package and the chip grid up to the sites is the chip's.
        4.32 um)
    * - top, from the bump sites to the partition pins and the top's cells
      - 2.25%, 15.75 mV
-     - 2.62%, 2.38% (sign-off, top run 40, earlier outline), over the
-       share; the project's ``make check-ir-ebu_top`` read 1.59% and 1.46%
-       on the same run, and the difference has not been traced. Not
-       measured on the present die.
+     - 2.498%, 2.547% (sign-off, top run 63, present outline), over the
+       share, the worst at ``u_part1`` and ``u_part2``; the project's
+       ``make check-ir-ebu_top`` read 1.42% and 1.23% on the same run, at
+       the top's tag SRAMs, and the difference has not been traced
    * - total per rail
      - 3%, 21 mV
-     - 3.17%, 2.88% from sign-off's figures (partition run 54 and top run
-       40), over 3% on ``VDD``
+     - 3.04%, 3.05% from sign-off's figures (partition run 54 and top run
+       63), over 3%
 
-The block draws 268.4 mW in the sustained workload, 54.5 mW of it in each
+The block draws 267.8 mW in the sustained workload, 54.28 mW of it in each
 partition, about 383 mA per rail at 0.7 V (the sign-off power check on top
-run 40 and partition run 42, typical corner).
+run 63 and partition run 61, typical corner).
 
 Hand-off views
 --------------
@@ -323,38 +321,40 @@ Open items
 ----------
 
 The block is not signed off. The measured figures in this chapter come from
-top run 40 and partition run 42, on the earlier outline of 454.152 x 194.40 um
-(2.34 to 1, outside the floorplan check's 1.9 to 2.1), unless named
-otherwise. On the present outline the partition is signed off: its sign-off
-run (run 61) ends ``SIGNOFF PASS ebu_partition`` with 29 checks passed (setup
-+0.0355 ns, hold +0.0053 ns, slowest data pin 84.6 ps at the slow corner).
-The top has been taken to global route on the present outline with the
-present constraints (run 62: setup -0.024 ns, hold +0.014 ns, no overflow).
-Its detailed route was stopped unfinished, with 6,748 violations after
-iteration 6, almost all in one spot of the column. The die is 3.7% over the 90,500 um2 goal,
-because the 120 um column of the outline before it did not route.
+top run 63 and partition run 61, on the present outline, unless named
+otherwise. The partition's sign-off run (run 61) ends ``SIGNOFF PASS
+ebu_partition`` with 29 checks passed (setup +0.0355 ns, hold +0.0053 ns,
+slowest data pin 84.6 ps at the slow corner). The top's detailed route does
+not converge in the middle of its column, where the miss queue's read-port
+selects fan out, so run 63 ends it after its iteration 2 with the router's
+24,761 violations kept, as a first pass to sign-off. Its sign-off run ends
+``SIGNOFF FAIL ebu_top`` with 21 checks passed. The die is 3.7% over the
+90,500 um2 goal, because the 120 um column of the outline before it did not
+route.
 
-The sign-off run of top run 40 ended ``SIGNOFF OPEN ebu_top`` with 26 checks
-passed. Its open items stand in ``signoff/pending`` until the top is signed
-off on the present outline:
+Its open items stand in ``signoff/pending`` under the items that fail:
 
-- Setup missed by 0.074 ns at the slow corner in ``func`` on 426 endpoints
-  (TNS -8.26 ns), from ``u_dispatch.error_slot[0]`` to a tag SRAM's address,
-  a path that a later RTL change removed.
-- 90 data pins exceeded the 90 ps transition limit at the slow corner, the
-  worst at 0.120 ns.
-- 7 register clock pins exceeded 40 ps at the typical corner, the worst at
-  71.3 ps (``l3_entry[3]``).
-- The sign-off drop check (version 1.6d) read 2.62% on ``VDD`` and 2.38% on
-  ``VSS`` at the top's tag SRAMs, against 2.25%. The check in section Power,
-  which draws each partition's power at its V6 landings, read 1.59% and
-  1.46% at the same SRAMs. The difference has not been traced.
+- The route: 27,834 routing rule markers and 5,141 shorts, 3,243 DRC markers
+  in the windows that the deck drew and 1,001 LVS shorts, VDD to VSS among
+  them.
+- Setup missed by 0.101 ns at the slow corner in ``func`` on 741 endpoints
+  (TNS -20.7 ns), from the miss queue into the ingress head's ``act_tag``
+  and ``read_id`` registers, whose wires cross the unfinished middle of the
+  column (-0.030 ns on the same endpoints at the global route). Hold is met
+  (+0.0077 ns).
+- 131 data pins exceed the 90 ps transition limit at the slow corner, the
+  worst at 0.146 ns.
+- One ``clk`` port register arrives 64.5 ps after the mean at the slow
+  corner, against 62.5 ps.
+- The sign-off drop check (version 1.6d) reads 2.498% on ``VDD`` and 2.547%
+  on ``VSS``, against 2.25%. The check in section Power, which draws each
+  partition's power at its V6 landings, reads 1.42% and 1.23%. The
+  difference has not been traced.
 
-The project's checks add two items of run 40. The top's clock trunk had
-77.0% of its ``clk`` wire (51.1% for ``hclk``) on M6 and M7 against 95%; the
+The project's checks add two items of run 63. The top's clock trunk has
+77.5% of its ``clk`` wire (84.3% for ``hclk``) on M6 and M7 against 95%; the
 partition's trunk is at 95.3% on M5 and M6 (run 61). The flat timing of both
-levels missed hold by 2.0 ps at the fast corner into
-``u_part2/chain_out_ready``, with a model margin of 15 ps at the time. The
-top's SDC sets margins of 56 ps for setup and 21 ps for hold at the
-partitions' clock pins, measured at every input pin (chapter Constraints,
-section Model margins).
+levels misses setup by 101.3 ps at the slow corner, the top's own miss above,
+and meets hold at the fast corner by 5.3 ps. The top's SDC sets margins of
+56 ps for setup and 21 ps for hold at the partitions' clock pins, measured at
+every input pin (chapter Constraints, section Model margins).

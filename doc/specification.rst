@@ -885,9 +885,9 @@ of the two levels add, and the limit is split between them.
      - 3%
      - 21 mV
 
-A partition draws 54.5 mW in the sustained workload and the whole block
-268.4 mW, about 383 mA per rail at 0.7 V (sign-off's power check on partition
-run 42 and top run 40, typical corner). The plan's estimate was 37 mW a
+A partition draws 54.28 mW in the sustained workload and the whole block
+267.8 mW, about 383 mA per rail at 0.7 V (sign-off's power check on partition
+run 61 and top run 63, typical corner). The plan's estimate was 37 mW a
 partition and 180 mW in all, from an 18,000-cell top.
 
 The top is fed at bump sites 40 um apart per rail, each spread over a 10 um
@@ -913,12 +913,18 @@ tracks kept for the network on chip.
    * - partition, the same grid, clock branch nets split (as built)
      - 0.545%, 0.499%
      - sign-off, partition run 54
-   * - top, sign-off's solver
+   * - top, earlier outline, sign-off's solver
      - 2.62%, 2.38% (2.97% and 2.53% with the earlier sign-off version)
-     - sign-off 1.6d, top run 40 (open, see below)
-   * - top, each partition's power at its V6 landings
+     - sign-off 1.6d, top run 40
+   * - top, earlier outline, each partition's power at its V6 landings
      - 1.59%, 1.46%
      - ``make check-ir-ebu_top``, top run 40
+   * - top, present outline, sign-off's solver
+     - 2.498%, 2.547%, at ``u_part1`` and ``u_part2``
+     - sign-off 1.6d, top run 63 (open, see below)
+   * - top, present outline, each partition's power at its V6 landings
+     - 1.42%, 1.23%, at the tag SRAMs
+     - ``make check-ir-ebu_top``, top run 63
 
 The earlier sign-off version drew a hardened block's current at the middle of
 each of its supply pin shapes and read its worst at a partition's middle;
@@ -929,7 +935,10 @@ at the same SRAMs; the difference has not been traced, and the top's drop is
 open (``signoff/pending``). The own check's figures and the partition's
 add to 2.31% on VDD and 2.18% on VSS, within 3%, on
 the 454.152 x 194.40 um outline. On the present outline the partition's drop is
-met (runs 49 and 54), and the top has not been routed to sign-off yet.
+met (runs 49 and 54). The top's sign-off drop on the present outline (run 63,
+a first pass of detailed routing) lies at two partitions rather than at the
+tag SRAMs, and the own check reads 1.42% and 1.23% there; with the
+partition's figures, sign-off's reading adds to 3.04% and 3.05%, over 3%.
 
 Long-life grade
 ---------------

@@ -1,5 +1,5 @@
-Register block and top constraints, runs 61 and 62
-===================================================
+Register block and top constraints, runs 61 to 63
+=================================================
 
 Three faults of the top needed a change to its RTL or its SDC, made together
 so that the top is laid out once with all of them. The partition is not
@@ -194,3 +194,102 @@ spot, not the column as a whole, is what the next run has to relieve.
 .. image:: ebu_top_place_run62.png
 
 Run 62 after placement, cell density by bin.
+
+Run 63: crowded bins relieved, first pass to sign-off
+-----------------------------------------------------
+
+Run 63 starts from run 62's tree-stage database (nothing before the global
+route stage changed). Before its first route, the global route stage now
+moves each repair buffer in a 10 um bin over 55% full toward the median of
+its loads, by at most 20 um, and pads every cell left in such a bin by one
+site on each side for the rest of the stage
+(``flow/settings/ebu_top.grt.tcl``). On the tree-stage database this moved
+9,900 buffers and padded 27,126 cells.
+
+.. code-block:: text
+
+                                   run 62         run 63
+   first setup repair starts at    -64.6 ps       -114.2 ps (1,065 endpoints, against 598)
+   global route, setup WNS         -0.024 ns      -0.030 ns
+   global route, setup TNS         -0.046 ns      -0.491 ns
+   global route, hold WNS          +0.014 ns      +0.015 ns
+   cells                           86,752         87,136
+   overflow                        0              0
+   cells in x 70-90, y 108-120 um  157.6 um2      139.7 um2
+   fullest 10 um bin               91%            76%
+   most guides in a 10 um bin      8,220          7,616
+   median 10 um bin, guides        2,391          2,469
+
+The worst endpoints at the global route are the ingress head's ``act_tag``
+and ``read_id`` registers and miss-queue states (-30.2 ps at
+``act_tag[24]``). The global route's guides show where the detailed route
+fails: the 10 um bins at x 80 to 100 um, y 90 to 120 um hold the most guides
+of the die on each of M2, M3, M4 and M5, three times the median bin, in both
+runs. The relief took the worst bin down by 7% and moved it 10 um south.
+
+The detailed route followed run 62's: 53,872, 27,003 and 28,029 violations
+after iterations 0 to 2 (run 62: 53,833, 26,547 and 24,989), with 8,590 of the
+report's 24,761 in x 60 to 100 um, y 100 to 120 um (run 62: 9,603 of 23,294)
+and the densest 10 um bin at x 80, y 100 um. That route, with the router's
+schedule to its iteration 24, was stopped after iteration 2. The same
+database was then routed again to its iteration 2 alone, as a first pass to
+sign-off (``flow/settings/ebu_top.route.tcl``), and repeated the three
+counts exactly. Its 24,761 reported violations are end-of-line keep-out,
+spacing and shorts on M2 to M4; 18,217 of them (74%) lie in x 50 to 110 um,
+y 80 to 150 um, and 24,504 in the column.
+
+The ECO stage extracted the routed wires at -110.2 ps of setup and +8.1 ps
+of hold. Threshold swaps on the worst path's stages (the partition's setup
+target of 3 ps) were tried: 14 swaps took the worst path from -101.3 ps to
+-83.2 ps in six minutes, at which rate the limit of 100 would have taken over
+half an hour, and a setup repair on wires that detour around unfinished
+routing does not carry over to a finished route; the swaps were dropped
+again. The final stage reads:
+
+.. code-block:: text
+
+   stage final   setup WNS -0.101 ns   TNS -20.698 ns   hold WNS +0.008 ns   87,136 cells   SLVT 14.7%
+
+   act_tag[24]$_SDFFE_PN0P_/D                    -101.27 ps
+   read_id[0]$_SDFFE_PN0P_/D                      -99.28 ps
+   act_tag[19]$_SDFFE_PN0P_/D                     -97.39 ps
+   u_miss_queue.issue_victim$_SDFFE_PN0P_/D       -92.07 ps
+   u_miss_queue.g_entry[6].my_state[0]$_DFF_P_/D  -87.36 ps
+
+These are the global route's worst endpoints, 70 ps worse: their wires run
+through the unfinished middle of the column.
+
+``signoff run signoff/ebu_top.toml -j 13`` on the final database and GDS
+(sign-off 1.6d, 41 minutes) then ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ebu_top (not signed off): 21 passed; failed: routing, drc, lvs, slack, clocks, record;
+   open: ir, electrical, goals; not applicable: frozen, antenna, rebuilt, faults
+
+   slack        setup/func/SS -0.10127 ns, u_miss_queue.g_entry[31].my_bypass to act_tag[24]; 741 of 25,658
+                endpoints miss, by 20.7 ns in all; hold +0.0077 ns; every other item passes
+   routing      27,834 markers in 35 rules, 5,141 shorts; opens 0 of 89,289 nets
+   drc          3,243 markers in 16 rules (M4.S.2 1,254, M4.AUX.3 492, M5.S.2 438) in 194 of 968 windows
+   lvs          1,001 shorts (VDD to VSS among them); opens, ports and devices pass
+   electrical   slew: 131 pins over at SS (worst 0.146 ns at wire13958/A), 14 at TT, 17 at FF, both modes
+   clocks       port_skew/func/SS/clk 64.5 ps against 62.5 ps, 1 of 1,667 port registers; clock slew 34.5 ps at TT
+   ir           VDD 2.498% at u_part1 (205.4, 164.5 um), VSS 2.547% at u_part2 (353.2, 52.9 um)
+   goals        die_area_um2 93,804 against 90,500
+   record       six figures differ from runs/signoff.csv, which holds run 40's
+   power        267.8 mW
+
+   make check-ir-ebu_top      VDD 1.42%, VSS 1.23%, at u_tag_pipe.g_way[0].u_tags.u_macro (pass)
+   make check-trunk-ebu_top   clk 77.5% of 15,021.3 um on M6 and M7, hclk 84.3% of 73.6 um (fail)
+   make check-vt-ebu_top      SLVT 14.6% (pass)
+   make flat-timing           setup -101.3 ps at slow (fail, the top's own miss), hold +5.3 ps at fast (pass)
+
+The two rows of ``signoff/pending`` that had been narrowed before this run
+had the wrong item: sign-off names the setup item ``setup/func/SS``, not
+``setup/func/slow``, and the clock slew at the typical corner now passes.
+Both rows were rewritten with this run's figures.
+
+.. image:: ebu_top_final_run63.png
+
+Run 63's final database after its first pass of detailed routing: the
+column's wiring in the west, the channels' wiring between the partitions.

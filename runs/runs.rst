@@ -748,3 +748,13 @@ paths.
      - 6,748 after iteration 6 (not finished)
      - 13,047 (76.3%)
      - ``ebu_top_constraints.rst``
+   * - 63
+     - top from run 62's tree stage: repair buffers in 10 um bins over 55% moved toward their loads and the cells there padded before the first global route; detailed route ended after its iteration 2 as a first pass to sign-off
+     - final and GDS with 24,761 routing violations kept; sign-off run: FAIL (21 passed; routing, drc, lvs, slack, clocks, record failed; ir, electrical, goals open)
+     - -0.101
+     - -20.698
+     - +0.008
+     - 0
+     - 24,761 after iteration 2 (not finished)
+     - 13,085 (76.3%)
+     - ``ebu_top_constraints.rst``

@@ -14,9 +14,3 @@ set eco_swap_hold_target 2
 set eco_data_slew 85
 set eco_swap_setup_keep 80
 set eco_swap_limit 100
-# a stage of the worst setup path goes to a faster threshold while setup is under this, in ps, if its
-# outputs keep this much hold (flow/eco_swap.tcl), as for the partition. The top's global route of
-# run 63 ended at -30.2 ps on 80 endpoints in its report (act_tag, read_id and miss-queue states), and
-# setup on the routed extraction had come out better than at global route on the earlier runs.
-set eco_swap_setup_target 3
-set eco_swap_hold_keep 10

@@ -8,41 +8,43 @@ port, and pools every bag in FP32 across four identical `ebu_partition`
 instances under `ebu_top`, each owning 16 of a row's 64 dimensions. Pooled
 vectors leave on a 512-bit AXI4-Stream, and configuration is a 32-bit
 AHB-Lite slave. The target is ASAP7 at 800 MHz for a seven-year long-life
-grade. The design is not signed off: the partition passes sign-off (run 61),
-and the top has been taken to global route on the present outline (run 62)
-but not yet routed in detail.
+grade. The design is not signed off: the partition passes sign-off (run 61).
+The top's sign-off run on the present outline (run 63) ends `SIGNOFF FAIL
+ebu_top`, because its detailed route has not converged in the middle of the
+top column.
 
-![the top after placement](runs/ebu_top_place_run62.png)
+![the top after its first pass of detailed routing](runs/ebu_top_final_run63.png)
 
-The picture is `ebu_top` after placement (run 62 of runs/runs.rst), cell
-density by bin: the top column in the west, the four partitions in two rows
-facing the central channel, and the east strip with the pooled-vector pins.
-The die is 434.280 x 216.00 um (2.01 to 1, long side north, 93,805 um2, 3.7%
-over the specification's 90,500 um2).
+The picture is `ebu_top`'s final database of run 63 (runs/runs.rst): the top
+column in the west with its wiring, the four partitions in two rows facing
+the central channel, and the east strip with the pooled-vector pins. The
+detailed route ended after its iteration 2 as a first pass to sign-off. The
+die is 434.280 x 216.00 um (2.01 to 1, long side north, 93,804 um2, 3.7% over
+the specification's 90,500 um2).
 
 ## Targets and results
 
 Partition figures are from run 61, whose sign-off run repeats run 54's to the
-last digit. Top layout figures are from run 62's global route where it has
-them, and otherwise from run 40, the last top routed and signed off, on the
-earlier outline of 454.152 x 194.40 um and the frozen RTL of commit 5d01209.
+last digit. Top layout figures are from run 63's sign-off run, on a route that
+ended after its iteration 2 with the router's violations kept, so the top's
+timing, slew and drop figures are those of an unfinished route.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.0355 ns; top -0.024 ns at global route (TNS -0.046 ns), not yet routed (open) | sign-off, run 61; flow, run 62 |
-| hold at FF | met | partition +0.0053 ns; top +0.014 ns at global route | sign-off, run 61; flow, run 62 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.0355 ns; top -0.101 ns on 741 endpoints (open), -0.030 ns at its global route | sign-off, runs 61 and 63 |
+| hold at FF | met | partition +0.0053 ns; top +0.0077 ns | sign-off, runs 61 and 63 |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
 | partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 52.4% placed, 57.6% routed | run 61 |
-| top size | at most 54,000 cells synthesized | 50,793 at flow synthesis (estimate 18,000) | run 62 |
-| outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 434.280 x 216.00 um, 2.01 to 1 (93,805 um2, over the goal: open) | `make check-floorplan`, runs 61 and 62 |
-| DRC, LVS, antennas, routing | clean | partition clean; top: global route without overflow, not routed in detail | sign-off, run 61; flow, run 62 |
-| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.545% VDD, 0.499% VSS; top on the earlier outline 2.62% VDD and 2.38% VSS at the tag SRAMs (open), the project's `make check-ir-ebu_top` 1.59% and 1.46% | sign-off, runs 61 and 40 |
-| clock slew | 40 ps | partition met, worst 24.3 ps at TT; top on the earlier outline 7 register clock pins over 40 ps at TT (open) | sign-off, runs 61 and 40 |
-| data slew | 90 ps | partition met, worst 84.6 ps at SS; top on the earlier outline 90 pins over at SS (open) | sign-off, runs 61 and 40 |
-| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 95.3%; top on the earlier outline 77.0% (clk) and 51.1% (hclk) (open) | `make check-trunk-LEVEL`, runs 61 and 40 |
-| SLVT share | at most 28% | partition 1.3%, top 14.3% at global route | runs 61 and 62 |
+| top size | at most 54,000 cells synthesized | 50,793 at flow synthesis (estimate 18,000) | runs 62 and 63 |
+| outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 434.280 x 216.00 um, 2.01 to 1 (93,804 um2, over the goal: open) | `make check-floorplan`, runs 61 and 63 |
+| DRC, LVS, antennas, routing | clean | partition clean; top not clean (open): 27,834 routing rule markers and 5,141 shorts, 3,243 DRC markers in the windows drawn, 1,001 LVS shorts, from the unfinished route | sign-off, runs 61 and 63 |
+| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.545% VDD, 0.499% VSS; top 2.498% VDD at `u_part1` and 2.547% VSS at `u_part2` (open), the project's `make check-ir-ebu_top` 1.42% and 1.23% | sign-off, runs 61 and 63 |
+| clock slew and port registers | 40 ps; port registers within 5% of the period of the mean | partition met, worst 24.3 ps at TT; top slew met, one port register 64.5 ps from the mean at SS against 62.5 ps (open) | sign-off, runs 61 and 63 |
+| data slew | 90 ps | partition met, worst 84.6 ps at SS; top 131 pins over at SS, worst 146 ps (open) | sign-off, runs 61 and 63 |
+| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 95.3%; top 77.5% (clk) and 84.3% (hclk) (open) | `make check-trunk-LEVEL`, runs 61 and 63 |
+| SLVT share | at most 28% | partition 1.3%, top 14.6% | `make check-vt-LEVEL`, runs 61 and 63 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 98.7% and 98.0% | `signoff run --only coverage` |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff run --only mutants` |
 | mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors cannot change a port (chapter Testbench) | `signoff run --only mutants` |
@@ -70,32 +72,49 @@ plus margins for the partition's timing model, which carries no derates and
 reads up to 55.0 ps (setup) and 20.1 ps (hold) better than the partition
 (`make check-model-margin`, constraints chapter). In scan shift `hclk` is
 timed as synchronous to `clk`, so that the lockup latch's path into the
-`hclk` flops is checked (`make check-sdc-ebu_top`). Run 62 is the top by
-`make` with these constraints: it meets setup and hold after the tree stage
-(+0.011 ns and +0.011 ns) and ends its global route without overflow at
--0.024 ns (clock-gate enables in the column) and +0.014 ns
-(runs/ebu_top_constraints.rst). Its detailed route was stopped unfinished
-after iteration 6 with 6,748 violations, nine in ten of them in one 20 by 10
-um spot at the column's east middle where the repair stages had stacked 794
-buffers, so the top has no sign-off on this outline. The 120 um column of the outline before it
-did not route (runs 47, 51 and 57, runs/ebu_top_outline.rst), which is why the
-column is 136 um and the die is over its area goal.
+`hclk` flops is checked (`make check-sdc-ebu_top`).
 
-Every open item stands in `signoff/pending` under the item that fails. Those
-of the top's sign-off (slack, electrical, clocks, ir) still carry run 40's
-figures from the earlier outline, as do the project's trunk and flat timing
-checks of the top:
+Run 63 is the top by `make` with these constraints on run 61's partition
+views. Before its first global route, repair buffers in crowded 10 um bins
+move toward their loads and the cells there keep a free site on each side
+(`flow/settings/ebu_top.grt.tcl`); its global route ends without overflow at
+-0.030 ns and +0.015 ns. The detailed route does not converge in the middle
+of the top column (x 50 to 110 um, y 80 to 150 um), where the miss queue's
+read-port selects fan out and the global route's guides are three times as
+dense as in the median 10 um bin: run 62's route still had 6,280 violations
+after iteration 7, and run 63's followed it. The top's route therefore ends
+after its iteration 2 as a first pass to sign-off
+(`flow/settings/ebu_top.route.tcl`), with 24,761 violations kept, so that the
+rest of sign-off reads the present outline (runs/ebu_top_constraints.rst).
+Its sign-off run ends `SIGNOFF FAIL ebu_top: 21 passed`. The 120 um column of
+the outline before it did not route either (runs 47, 51 and 57,
+runs/ebu_top_outline.rst), which is why the column is 136 um and the die is
+over its area goal.
 
-- slack: setup -0.074 ns at SS (426 endpoints), through a path that a later
-  RTL change removed;
-- electrical: 90 data pins over 90 ps at SS;
-- clocks: 7 register clock pins over 40 ps at TT;
-- ir: 2.62% on VDD and 2.38% on VSS against 2.25%, at the top's tag SRAMs,
-  where the project's `make check-ir-ebu_top` reads 1.59% and 1.46%;
-- goals: the die is 93,805 um2 against 90,500 um2, the price of the 136 um
-  column;
-- the trunk share (77.0% for clk) and the flat timing (hold -2.0 ps into a
-  partition's input pin, with a hold margin of 15 ps at the time).
+Every open item stands in `signoff/pending` under the item that fails, with
+run 63's figure:
+
+- routing, drc and lvs: 27,834 routing rule markers and 5,141 shorts; 3,243
+  DRC markers in 16 rules in the deck's 194 of 968 windows; 1,001 LVS shorts,
+  VDD to VSS among them. All come from the unfinished route in the column's
+  middle.
+- slack: setup -0.101 ns at SS in `func` on 741 endpoints (TNS -20.7 ns),
+  from the miss queue into the ingress head's `act_tag` and `read_id`
+  registers, whose wires cross the unfinished middle; -0.030 ns on the same
+  endpoints at the global route. Hold is met at +0.0077 ns.
+- electrical: 131 data pins over 90 ps at SS, worst 146 ps.
+- clocks: one port register 64.5 ps from the mean arrival at SS, against
+  62.5 ps; the clock slew is met.
+- ir: 2.498% on VDD at `u_part1` and 2.547% on VSS at `u_part2`, against
+  2.25%; the project's `make check-ir-ebu_top` reads 1.42% and 1.23%, and
+  the difference has not been traced.
+- goals: the die is 93,804 um2 against 90,500 um2, the price of the 136 um
+  column.
+- record: `runs/signoff.csv` holds run 40's figures from the earlier outline,
+  since run 63, a first pass, was not recorded.
+- the project's checks: the top's trunk share (77.5% for clk, 84.3% for
+  hclk) and flat timing's setup (-101.3 ps, the top's own miss); flat hold
+  passes at +5.3 ps.
 
 ## Hand-off views
 
