@@ -323,6 +323,15 @@ set there. The check fails when a margin is smaller than the worst pin's
 difference. The model's clock-to-output arcs are cell delays, which the
 grade's global late derate already covers at the top.
 
+With these margins, top run 63 (a first pass of detailed routing, chapter
+Integration notes, section Open items) has no path into or out of a
+partition among sign-off's worst setup paths at the slow corner, which end
+at the top's own ``act_tag`` and ``read_id`` registers (-0.101 ns), nor
+among its worst hold paths at the fast corner, whose worst is +7.7 ps at the
+top's ``l2_set[5]``. The flat timing of both levels' netlists reads hold
++5.3 ps at the fast corner; its setup miss at the slow corner is the top's
+own (-101.3 ps).
+
 Exceptions
 ----------
 
