@@ -171,9 +171,11 @@ those of ``signoff run --only bench`` on the committed RTL.
        run again on the same inputs, reads 2.62% and 2.38% at the top's tag
        SRAMs, so the row in ``signoff/pending`` is a plain open item, no longer
        a ``tool:`` row. The project's own check, ``make check-ir-ebu_top``,
-       draws each partition's power at its V6 landings and reads 1.58% and
-       1.46% (it failed on run 38 at 3.16% and 2.61%); the difference from
-       sign-off at the same SRAMs has not been traced.
+       draws each partition's power at its V6 landings (it failed on run 38
+       at 3.16% and 2.61%). It had left out the 2 mW that the limits add to
+       each SRAM, the difference from sign-off at the tag SRAMs; with it, it
+       reads 2.50% and 2.18% on run 63 (open), and M5 straps every 1.08 um
+       over the SRAMs take it to 2.10% (runs/ebu_top_grid.rst).
    * - DR-15
      - Sign-off judges the 40 ps clock slew at the typical corner only, where
        38 ps becomes about 56 ps at the slow corner.
@@ -245,7 +247,7 @@ those of ``signoff run --only bench`` on the committed RTL.
      - At bump sites 40 um apart the plan's estimate gave the top 1.5% to 3.2%, over its 2.25% share at the upper end, with the power of an 18,000-cell top.
      - medium
      - The estimate is replaced by runs. The spread feed over each 10 um pad is drawn in ``signoff/ebu_top.power.toml``.
-     - Run 40: own check 1.59% VDD, 1.46% VSS; sign-off 1.6d 2.62% and 2.38% at the tag SRAMs (open). The new outline's figure comes from its routed run.
+     - Run 63: sign-off 1.6d 2.498% and 2.547% at the partitions' middles; own check, with the SRAMs' 2 mW, 2.50% and 2.18% at the tag SRAMs (open). Denser M5 over the SRAMs reads 2.10% on run 63's database and waits for the next layout.
    * - R3-3
      - The 54,000-cell ceiling leaves 3,372 cells over the frozen top, and channel repeaters alone may take 1,400 if placed cells count.
      - low

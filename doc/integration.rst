@@ -289,9 +289,10 @@ the package and the chip grid up to the sites is the chip's.
    * - top, from the bump sites to the partition pins and the top's cells
      - 2.25%, 15.75 mV
      - 2.498%, 2.547% (sign-off, top run 63, present outline), over the
-       share, the worst at ``u_part1`` and ``u_part2``; the project's
-       ``make check-ir-ebu_top`` read 1.42% and 1.23% on the same run, at
-       the top's tag SRAMs, and the difference has not been traced
+       share, the worst at the middles of ``u_part1`` and ``u_part2``, where
+       sign-off draws each partition's current; the project's ``make
+       check-ir-ebu_top``, which spreads it over the partition's landings,
+       read 2.50% and 2.18% on the same run, at the top's tag SRAMs
    * - total per rail
      - 3%, 21 mV
      - 3.04%, 3.05% from sign-off's figures (partition run 54 and top run
@@ -347,9 +348,10 @@ Its open items stand in ``signoff/pending`` under the items that fail:
 - One ``clk`` port register arrives 64.5 ps after the mean at the slow
   corner, against 62.5 ps.
 - The sign-off drop check (version 1.6d) reads 2.498% on ``VDD`` and 2.547%
-  on ``VSS``, against 2.25%. The check in section Power, which draws each
-  partition's power at its V6 landings, reads 1.42% and 1.23%. The
-  difference has not been traced.
+  on ``VSS``, against 2.25%, at the middles of two partitions, where it draws
+  each partition's whole current. The check in section Power, which draws it
+  at the partition's V6 landings, reads 2.50% and 2.18%, the worst at a tag
+  SRAM, whose pins meet the grid's M5 straps once in 5.4 um.
 
 The project's checks add two items of run 63. The top's clock trunk has
 77.5% of its ``clk`` wire (84.3% for ``hclk``) on M6 and M7 against 95%; the

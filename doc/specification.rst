@@ -920,25 +920,26 @@ tracks kept for the network on chip.
      - 1.59%, 1.46%
      - ``make check-ir-ebu_top``, top run 40
    * - top, present outline, sign-off's solver
-     - 2.498%, 2.547%, at ``u_part1`` and ``u_part2``
+     - 2.498%, 2.547%, at the middles of ``u_part1`` and ``u_part2``; 2.41%
+       and 2.04% at the tag SRAMs
      - sign-off 1.6d, top run 63 (open, see below)
    * - top, present outline, each partition's power at its V6 landings
-     - 1.42%, 1.23%, at the tag SRAMs
+     - 2.50%, 2.18%, at the tag SRAMs
      - ``make check-ir-ebu_top``, top run 63
 
-The earlier sign-off version drew a hardened block's current at the middle of
-each of its supply pin shapes and read its worst at a partition's middle;
-sign-off 1.6d, run again on run 40's inputs, reads 2.62% and 2.38% at the
-top's tag SRAMs in the column. The own check, which spreads each partition's
-power over the V6 arrays that join its pins to the top, reads 1.59% and 1.46%
-at the same SRAMs; the difference has not been traced, and the top's drop is
-open (``signoff/pending``). The own check's figures and the partition's
-add to 2.31% on VDD and 2.18% on VSS, within 3%, on
-the 454.152 x 194.40 um outline. On the present outline the partition's drop is
-met (runs 49 and 54). The top's sign-off drop on the present outline (run 63,
-a first pass of detailed routing) lies at two partitions rather than at the
-tag SRAMs, and the own check reads 1.42% and 1.23% there; with the
-partition's figures, sign-off's reading adds to 3.04% and 3.05%, over 3%.
+Sign-off's solver draws a hardened block's whole current at the middle of
+each of its supply pin shapes. A partition's pins are M6 straps across its
+width, so its 54.28 mW runs along them to their middles, and sign-off's worst
+drop on the present outline lies there. The project's check draws each
+partition's power instead over the V6 arrays that join its pins to the top,
+and each SRAM's power, its Liberty power and the 2 mW that the limits add, at
+its pins as sign-off does. Its worst point is the tag SRAM at the channel's
+mouth, 2.50% on VDD and over the top's share (open, ``signoff/pending``).
+About 7 mV of that lies between the grid and the SRAM's M4 pins, which meet
+a core M5 strap of their rail once in 5.4 um, and M5 straps in pairs every
+1.08 um over each SRAM take the check to 2.10% and 1.79% on run 63's database
+(runs/ebu_top_grid.rst). That grid is not yet in a layout. The figures on the
+earlier outline left the SRAMs' 2 mW out.
 
 Long-life grade
 ---------------

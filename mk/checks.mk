@@ -96,6 +96,7 @@ check-ir-ebu_top:
 	$(if $(or $(CHECK_DB),$(call check_routed,ebu_top)),,$(call check_missing,ir,routed,ebu_top))
 	$(call check_run,check-ir-ebu_top,CHECK_DB=$(or $(CHECK_DB),$(call check_routed,ebu_top)) \
 	  POWER_TSV=$(IR_POWER_TSV) PARTITION_MW=$(ir_partition_mw) SOURCES_TOML=signoff/ebu_top.power.toml \
+	  LIMITS_TOML=signoff/ebu_top.limits.toml \
 	  CHECK_OUT=$(CHECK_DIR)/ir_spread openroad -no_init -threads $(CHECK_THREADS) -exit tests/ir_spread.tcl)
 
 # The partition's timing model against the routed partition at its input pins, setup at the slow

@@ -284,6 +284,10 @@ through the unfinished middle of the column.
    make check-vt-ebu_top      SLVT 14.6% (pass)
    make flat-timing           setup -101.3 ps at slow (fail, the top's own miss), hold +5.3 ps at fast (pass)
 
+The drop check's figures above left out the 2 mW that the limits add to each
+SRAM. With them it fails on this run, at 2.50% on VDD and 2.18% on VSS at the
+same SRAM (runs/ebu_top_grid.rst).
+
 The two rows of ``signoff/pending`` that had been narrowed before this run
 had the wrong item: sign-off names the setup item ``setup/func/SS``, not
 ``setup/func/slow``, and the clock slew at the typical corner now passes.

@@ -135,3 +135,47 @@ to 2.31% on VDD and 2.18% on VSS, against the 3% of the specification. The
 sum bounds what a partition's cells see from the bump sites, since the top's
 worst point lies at the tag SRAMs in the column and not at a partition. It
 adds two separate solutions and is not one solved drop.
+
+The SRAMs' power in the stand-in, on run 63
+-------------------------------------------
+
+Sign-off's ir check reads 2.498% on VDD and 2.547% on VSS on run 63, both at a
+partition's middle, where its solver draws the partition's whole current: in
+its ``ir/VDD.current.csv`` the 36 M6 segments that meet the middle points of
+``u_part1``'s pins (x = 205.416 um) carry 77.5 mA, the partition's 54.28 mW at
+0.7 V, and the current along each pin falls from 3.4 mA beside the middle to
+under 0.1 mA 23 um away. At the tag SRAM ``u_tag_pipe.g_way[0]`` the same run
+reads 16.9 mV (2.41%) on VDD, where the stand-in read 9.91 mV (1.42%).
+
+That difference is the SRAMs' power. The limits add 2 mW to the Liberty power
+of each SRAM (``macro_mw`` in the power table, the specification's 2 mW per
+SRAM), and sign-off's solver drew 268 mW in all, while the stand-in took each
+SRAM's power from the power report alone, 2.29 mW instead of 4.29 mW, and drew
+252 mW. The stand-in now reads the limits' ``macro_mw`` for each macro and
+adds it, and fails when the power table has a line that it cannot read or no
+such entry (seen on a table that held only a ``workload`` line). On run 63:
+
+.. code-block:: text
+
+   check_ir: 5 instances of fakeram7_64x28, each given 2.00 mW more than its Liberty power
+   check_ir: FAIL VDD: worst static drop 17.50 mV (2.50% of 0.70 V) at u_tag_pipe.g_way\[0\].u_tags.u_macro (128.0590, 83.5200 um), limit 2.25%
+   check_ir: pass VSS: worst static drop 15.25 mV (2.18% of 0.70 V) at u_tag_pipe.g_way\[0\].u_tags.u_macro (128.0590, 83.1360 um), limit 2.25%
+
+The cells beside that SRAM read 10 to 11 mV, so about 7 mV lies between the
+grid and the SRAM's own pins: eight M4 stripes 14.4 um long, drawn at their
+middles and reached by V4 only where a core M5 strap of the rail crosses, one
+in 5.4 um. A grid of M5 straps over each SRAM, 0.12 um wide and 0.072 um apart
+and joined to the SRAM's M4 pins and to the core's M6 straps, drawn with
+``pdngen`` on run 63's final database (a diagnostic outside the repository,
+the stand-in otherwise unchanged):
+
+.. code-block:: text
+
+   M5 straps over the SRAMs    VDD                  VSS
+   none (run 63)               17.50 mV (2.50%)     15.25 mV (2.18%)
+   a pair every 2.16 um        15.67 mV (2.24%)     13.51 mV (1.93%)
+   a pair every 1.08 um        14.73 mV (2.10%)     12.56 mV (1.79%)
+
+The denser grid goes into the top's next layout, since it needs the grid stage
+and every stage after it. Sign-off's reading at the partitions' middles does
+not depend on it.

@@ -1,20 +1,20 @@
 # Static IR drop of the top with each hardened partition's power drawn evenly at its supply landings.
 #
-# A second reading beside sign-off's ir check at the top (signoff/pending, ebu_top:ir). The sign-off
-# version of runs 38 to 40 drew all of a hardened block's current at the middle of each of its supply
-# pin shapes; a partition's pins are M6 straps across its whole width, so its 54.5 mW all ran along M6
-# to the straps' middles. Sign-off 1.6d reads its worst at the top's tag SRAMs instead (run 40: 2.62%
-# against this check's 1.59% at the same SRAMs, not yet traced).
+# A second reading beside sign-off's ir check at the top (signoff/pending, ebu_top:ir). Sign-off draws
+# all of a hardened block's current at the middle of each of its supply pin shapes; a partition's pins
+# are M6 straps across its whole width, so its 54.3 mW all runs along M6 to the straps' middles.
 # Here each partition's power is taken off the partition and drawn instead in equal parts at every V6
 # via array that stands on one of its M6 pin shapes (placed R0 or MX) and joins it to a top M7 strap, through a small load cell made for the run
 # (the database on disk is not changed). The top's own cells and SRAMs draw their power at their pins
-# as they are. The solver is OpenROAD's analyze_power_grid.
+# as they are, each SRAM with the power that the limits add for its macro on top of its Liberty power.
+# The solver is OpenROAD's analyze_power_grid.
 #
 # Inputs (environment):
 #   CHECK_DB      the routed top database
 #   POWER_TSV     each instance's power in W: sign-off's power/instances.tsv of the same database
 #   PARTITION_MW  one partition's power in mW (the partition's own sign-off power figure)
 #   SOURCES_TOML  the top's feed points on M9 (signoff/ebu_top.power.toml)
+#   LIMITS_TOML   the top's limits, whose [power] table gives macro_mw.MACRO for each SRAM macro
 #   LIMIT_PCT     the drop allowed, in % of the supply (default 2.25, the specification's top share)
 #   SUPPLY_V      the supply in V (default 0.7, the typical corner)
 #   CHECK_OUT     folder for each net's voltage report (default build/checks/ir_spread)
@@ -29,12 +29,12 @@ proc fail {reason} {
 
 # A Tcl error anywhere is a failure of the check, not a silent stop.
 proc main {} {
-    foreach var {CHECK_DB POWER_TSV PARTITION_MW SOURCES_TOML} {
+    foreach var {CHECK_DB POWER_TSV PARTITION_MW SOURCES_TOML LIMITS_TOML} {
         if {![info exists ::env($var)] || $::env($var) eq ""} {
             fail "input: $var is not set"
         }
     }
-    foreach var {CHECK_DB POWER_TSV SOURCES_TOML} {
+    foreach var {CHECK_DB POWER_TSV SOURCES_TOML LIMITS_TOML} {
         if {![file readable $::env($var)]} {
             fail "input: $var $::env($var) cannot be read"
         }
@@ -105,6 +105,24 @@ proc main {} {
         }
     }
 
+    # power added to each SRAM macro
+    set handle [open $::env(LIMITS_TOML)]
+    set table ""
+    set macro_w [dict create]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*\[([^]]+)\]} $line -> table]} continue
+        if {$table ne "power" || [regexp {^\s*(#.*)?$} $line]} continue
+        if {[regexp {^\s*macro_mw\.(\S+)\s*=\s*([0-9.]+)\s*(#.*)?$} $line -> macro mw]} {
+            dict set macro_w $macro [expr {$mw / 1000.0}]
+        } else {
+            fail "limits: unread line in the power table of $::env(LIMITS_TOML): $line"
+        }
+    }
+    close $handle
+    if {![dict size $macro_w]} {
+        fail "limits: no macro_mw entry in the power table of $::env(LIMITS_TOML)"
+    }
+
     # instance powers
     set handle [open $::env(POWER_TSV)]
     set header [gets $handle]
@@ -112,14 +130,27 @@ proc main {} {
         fail "power: unexpected header in $::env(POWER_TSV): $header"
     }
     set power [dict create]
+    set macro_count [dict create]
     while {[gets $handle line] >= 0} {
         set fields [split $line \t]
         if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
             fail "power: unread line in $::env(POWER_TSV): $line"
         }
-        dict set power [lindex $fields 0] [lindex $fields 5]
+        set watts [lindex $fields 5]
+        if {[dict exists $macro_w [lindex $fields 1]]} {
+            set watts [expr {$watts + [dict get $macro_w [lindex $fields 1]]}]
+            dict incr macro_count [lindex $fields 1]
+        }
+        dict set power [lindex $fields 0] $watts
     }
     close $handle
+    dict for {macro watts} $macro_w {
+        if {![dict exists $macro_count $macro]} {
+            fail "power: no instance of $macro, which the limits name, in $::env(POWER_TSV)"
+        }
+        puts [format "check_ir: %d instances of %s, each given %.2f mW more than its Liberty power" \
+            [dict get $macro_count $macro] $macro [expr {$watts * 1000}]]
+    }
 
     set partitions [lmap inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "ebu_partition"} continue
@@ -266,7 +297,7 @@ END LIBRARY"
     set results {}
     foreach net_name {VDD VSS} {
         set net [$block findNet $net_name]
-        # instance powers: the top's cells and SRAMs as the power report gives them, partitions none
+        # instance powers: the top's cells and SRAMs as read above, partitions none
         set missing 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]

@@ -40,7 +40,7 @@ timing, slew and drop figures are those of an unfinished route.
 | top size | at most 54,000 cells synthesized | 50,793 at flow synthesis (estimate 18,000) | runs 62 and 63 |
 | outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 434.280 x 216.00 um, 2.01 to 1 (93,804 um2, over the goal: open) | `make check-floorplan`, runs 61 and 63 |
 | DRC, LVS, antennas, routing | clean | partition clean; top not clean (open): 27,834 routing rule markers and 5,141 shorts, 3,243 DRC markers in the windows drawn, 1,001 LVS shorts, from the unfinished route | sign-off, runs 61 and 63 |
-| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.545% VDD, 0.499% VSS; top 2.498% VDD at `u_part1` and 2.547% VSS at `u_part2` (open), the project's `make check-ir-ebu_top` 1.42% and 1.23% | sign-off, runs 61 and 63 |
+| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.545% VDD, 0.499% VSS; top 2.498% VDD and 2.547% VSS at the middles of `u_part1` and `u_part2`, where sign-off draws each partition's current (open); the project's `make check-ir-ebu_top`, with that current at the partitions' landings, 2.50% and 2.18% at a tag SRAM (open) | sign-off and own check, runs 61 and 63 |
 | clock slew and port registers | 40 ps; port registers within 5% of the period of the mean | partition met, worst 24.3 ps at TT; top slew met, one port register 64.5 ps from the mean at SS against 62.5 ps (open) | sign-off, runs 61 and 63 |
 | data slew | 90 ps | partition met, worst 84.6 ps at SS; top 131 pins over at SS, worst 146 ps (open) | sign-off, runs 61 and 63 |
 | trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 95.3%; top 77.5% (clk) and 84.3% (hclk) (open) | `make check-trunk-LEVEL`, runs 61 and 63 |
@@ -105,9 +105,12 @@ run 63's figure:
 - electrical: 131 data pins over 90 ps at SS, worst 146 ps.
 - clocks: one port register 64.5 ps from the mean arrival at SS, against
   62.5 ps; the clock slew is met.
-- ir: 2.498% on VDD at `u_part1` and 2.547% on VSS at `u_part2`, against
-  2.25%; the project's `make check-ir-ebu_top` reads 1.42% and 1.23%, and
-  the difference has not been traced.
+- ir: 2.498% on VDD and 2.547% on VSS against 2.25%, at the middles of
+  `u_part1` and `u_part2`, where sign-off draws each partition's whole
+  current. The project's `make check-ir-ebu_top` draws it at the partitions'
+  V6 landings and fails too, at 2.50% on VDD at a tag SRAM; M5 straps every
+  1.08 um over the SRAMs read 2.10% on the same database and wait for the
+  next layout (runs/ebu_top_grid.rst).
 - goals: the die is 93,804 um2 against 90,500 um2, the price of the 136 um
   column.
 - record: `runs/signoff.csv` holds run 40's figures from the earlier outline,
