@@ -297,3 +297,73 @@ Both rows were rewritten with this run's figures.
 
 Run 63's final database after its first pass of detailed routing: the
 column's wiring in the west, the channels' wiring between the partitions.
+
+Run 64: the router's schedule on run 63's global route
+------------------------------------------------------
+
+Run 64 is the detailed route stage by ``make`` on run 63's global route
+database, with the router's schedule to its iteration 18 at twelve threads
+instead of the first pass's iteration 2 (a settings change that was not
+kept). Iterations 0 to 2 repeated run 63's counts exactly. From iteration 3 on
+it followed run 62, and it was stopped in its iteration 13 after 3 h 11 min:
+
+.. code-block:: text
+
+   iteration   violations   minutes   run 62
+   0           53,872       18.5      53,833
+   1           27,003       20.8      26,547
+   2           28,029       17.6      24,989
+   3           11,918       14.5      10,317
+   4            9,141       10.0       8,219
+   5            7,416        8.3       7,491
+   6            6,767        6.4       6,748
+   7            6,230        6.5       6,280
+   8            5,580        8.9
+   9            5,058       11.6
+   10           3,768       16.4
+   11           3,018       23.1
+   12           2,798       26.4
+
+The router's reports place the violations ever more in one strip at the
+column's east middle. After iteration 4, 6,099 of 9,141 lay in x 60 to 100 um,
+y 100 to 120 um. After iteration 12, 2,122 of 2,798 (76%) lay in the three
+10 um bins of x 80 to 90 um, y 90 to 120 um, and 2,577 (92%) in x 70 to
+90 um, y 90 to 120 um, as end-of-line keep-out (1,328), shorts (623),
+end-of-line spacing (338) and metal spacing (300), on M2 (901), M3 (708) and
+M4 (708). Only the workers over that strip still had work, so iteration 12
+used 47 minutes of processor time in 26 minutes, under two of the twelve
+threads, and removed 7% of the violations. The six iterations left would not
+have ended within the session, and the run was stopped without a database.
+
+On the global route database the strip x 80 to 90 um, y 90 to 120 um holds
+182.8 um2 of cells in its 300 um2 (61%), 4,674 signal pins and 2,560 nets.
+Of its cells, 828 are repair buffers (455 ``wire``, 170 ``gain``, 92
+``load_slew``, 78 ``max_length``, 33 ``hold``), and 146 are OA222
+multiplexers of the miss queue's read ports. Traced back through buffers,
+the repair buffers serve about 480 nets of decoder gates (NAND2, INV, AND3,
+OR) that drive the read ports' one-hot selects, about 200 of the miss
+queue's entry registers, whose fields fan out to several read ports, and the
+scan enable (62). The relief of run 63 moved the densest bin 10 um south and
+did not thin the strip: its nets are the read-port selects and entry fields
+of the whole miss queue, whose fanout trees all meet between the queue's
+entries and the read ports' consumers at the central channel's mouth.
+
+Run 63 signed off again, recorded and handed off
+------------------------------------------------
+
+With run 64 stopped, run 63's final database is the best routed top on the
+present outline. The route has missed on four attempts (runs 51 and 57 on the
+120 um column, 62 and 64 on the 136 um one), so the hand-off goes on from it.
+``signoff/pending`` had lost its six record rows, and the run was made again
+with ``--record`` on the same database and GDS (sign-off 1.6d, 61 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN ebu_top (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical, goals;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure but the bench's simulation time equals the first run's.
+``runs/signoff.csv`` now holds run 63's figures for the top in place of run
+40's from the earlier outline (for example die area 93,804.5 um2, setup slack
+-0.101268 ns, hold slack +0.007741 ns, power 267.796 mW, wire length
+1,004,600 um).

@@ -750,11 +750,21 @@ paths.
      - ``ebu_top_constraints.rst``
    * - 63
      - top from run 62's tree stage: repair buffers in 10 um bins over 55% moved toward their loads and the cells there padded before the first global route; detailed route ended after its iteration 2 as a first pass to sign-off
-     - final and GDS with 24,761 routing violations kept; sign-off run: FAIL (21 passed; routing, drc, lvs, slack, clocks, record failed; ir, electrical, goals open)
+     - final and GDS with 24,761 routing violations kept; sign-off run: FAIL (21 passed; routing, drc, lvs, slack, clocks, record failed; ir, electrical, goals open); run again with every failing item pending and ``--record``: OPEN (21 passed); hand-off views
      - -0.101
      - -20.698
      - +0.008
      - 0
      - 24,761 after iteration 2 (not finished)
+     - 13,085 (76.3%)
+     - ``ebu_top_constraints.rst``
+   * - 64
+     - top, detailed route of run 63's global route database with the router's schedule to its iteration 18 at twelve threads (settings not kept)
+     - detailed route, stopped in its iteration 13 after 3 h 11 min; no database
+     - -0.030 (global route)
+     - -0.491 (global route)
+     - +0.015 (global route)
+     - 0
+     - 2,798 after iteration 12 (not finished), 92% in x 70 to 90 um, y 90 to 120 um
      - 13,085 (76.3%)
      - ``ebu_top_constraints.rst``

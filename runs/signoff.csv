@@ -23,16 +23,16 @@ ebu_top,bench_rows_per_kcycle,246
 ebu_top,bench_single_rows_per_kcycle,201
 ebu_top,bench_workload_from_ns,3298
 ebu_top,bench_workload_to_ns,15798
-ebu_top,cell_area_um2,12518.9
-ebu_top,core_area_um2,86888.6
-ebu_top,die_area_um2,88287.1
-ebu_top,excepted_endpoints,1512
+ebu_top,cell_area_um2,12893.6
+ebu_top,core_area_um2,92402
+ebu_top,die_area_um2,93804.5
+ebu_top,excepted_endpoints,1510
 ebu_top,exceptions,7
-ebu_top,hold_slack_ns,0.000317
+ebu_top,hold_slack_ns,0.007741
 ebu_top,max_delays_ns,1.25
 ebu_top,period_ns,1.25
-ebu_top,power_mw,268.376
-ebu_top,setup_slack_ns,-0.074453
-ebu_top,synth_cells,50616
-ebu_top,timed_endpoints,52610
-ebu_top,wire_length_um,973251
+ebu_top,power_mw,267.796
+ebu_top,setup_slack_ns,-0.101268
+ebu_top,synth_cells,50781
+ebu_top,timed_endpoints,52618
+ebu_top,wire_length_um,1.0046e+06

@@ -8,10 +8,12 @@ port, and pools every bag in FP32 across four identical `ebu_partition`
 instances under `ebu_top`, each owning 16 of a row's 64 dimensions. Pooled
 vectors leave on a 512-bit AXI4-Stream, and configuration is a 32-bit
 AHB-Lite slave. The target is ASAP7 at 800 MHz for a seven-year long-life
-grade. The design is not signed off: the partition passes sign-off (run 61).
-The top's sign-off run on the present outline (run 63) ends `SIGNOFF FAIL
-ebu_top`, because its detailed route has not converged in the middle of the
-top column.
+grade. The design is not signed off: the partition passes sign-off (run 61),
+and the top's sign-off run on the present outline (run 63) ends `SIGNOFF OPEN
+ebu_top`, with every item that fails listed in `signoff/pending`. The top's
+detailed route does not converge in the middle of the top column, where the
+miss queue's read ports fan out, so its routing, DRC and LVS stay open, and
+its hand-off views are written from run 63's database.
 
 ![the top after its first pass of detailed routing](runs/ebu_top_final_run63.png)
 
@@ -78,18 +80,21 @@ Run 63 is the top by `make` with these constraints on run 61's partition
 views. Before its first global route, repair buffers in crowded 10 um bins
 move toward their loads and the cells there keep a free site on each side
 (`flow/settings/ebu_top.grt.tcl`); its global route ends without overflow at
--0.030 ns and +0.015 ns. The detailed route does not converge in the middle
-of the top column (x 50 to 110 um, y 80 to 150 um), where the miss queue's
-read-port selects fan out and the global route's guides are three times as
-dense as in the median 10 um bin: run 62's route still had 6,280 violations
-after iteration 7, and run 63's followed it. The top's route therefore ends
-after its iteration 2 as a first pass to sign-off
-(`flow/settings/ebu_top.route.tcl`), with 24,761 violations kept, so that the
-rest of sign-off reads the present outline (runs/ebu_top_constraints.rst).
-Its sign-off run ends `SIGNOFF FAIL ebu_top: 21 passed`. The 120 um column of
-the outline before it did not route either (runs 47, 51 and 57,
-runs/ebu_top_outline.rst), which is why the column is 136 um and the die is
-over its area goal.
+-0.030 ns and +0.015 ns. Its detailed route ends after iteration 2 as a first
+pass to sign-off (`flow/settings/ebu_top.route.tcl`), with 24,761 violations
+kept, so that the rest of sign-off reads the present outline. Run 64 ran the
+router's schedule on from the same global route: 2,798 violations were left
+after iteration 12, 92% of them in a strip of 20 by 30 um at the column's
+east middle, where the fanout trees of the miss queue's read-port selects and
+entry fields meet, and each iteration there took longer for less gain
+(runs/ebu_top_constraints.rst). The route has now missed on four different
+attempts (runs 51 and 57 on the 120 um column, 62 and 64 on the 136 um one),
+so the hand-off goes on from run 63's database, and the design is not signed
+off. Fewer read ports in the miss queue, an RTL change, is the untried cause
+fix.
+
+Run 63's sign-off run ends `SIGNOFF OPEN ebu_top`, its figures recorded in
+`runs/signoff.csv`.
 
 Every open item stands in `signoff/pending` under the item that fails, with
 run 63's figure:
@@ -113,11 +118,10 @@ run 63's figure:
   next layout (runs/ebu_top_grid.rst).
 - goals: the die is 93,804 um2 against 90,500 um2, the price of the 136 um
   column.
-- record: `runs/signoff.csv` holds run 40's figures from the earlier outline,
-  since run 63, a first pass, was not recorded.
 - the project's checks: the top's trunk share (77.5% for clk, 84.3% for
-  hclk) and flat timing's setup (-101.3 ps, the top's own miss); flat hold
-  passes at +5.3 ps.
+  hclk), its drop with the partitions' power at their landings (2.50% on
+  VDD, above) and flat timing's setup (-101.3 ps, the top's own miss); flat
+  hold passes at +5.3 ps.
 
 ## Hand-off views
 
