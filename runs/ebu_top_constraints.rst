@@ -367,3 +367,10 @@ Every figure but the bench's simulation time equals the first run's.
 40's from the earlier outline (for example die area 93,804.5 um2, setup slack
 -0.101268 ns, hold slack +0.007741 ns, power 267.796 mW, wire length
 1,004,600 um).
+
+``make handoff-ebu_top HANDOFF_THREADS=8`` then wrote the top's views from
+that database and sign-off run, the first on the present outline, in 7
+minutes (Liberty 103, 114 and 104 s at the slow, fast and typical corners).
+Each of the ten files checks against ``manifest.tsv``; the LEF abstract is
+434.28 by 216 um and the slow Liberty has 1,042 pins. The views carry run
+63's open items.

@@ -160,8 +160,12 @@ the present outline: on run 42 the Liberty and LEF views were byte-identical
 to the flow's views that run 40's top sign-off read, and on both runs the
 SPEF matched the flow's `6_final.spef` except for its `*DATE` line. On the
 present outline, `make handoff-ebu_partition` wrote the partition's views of
-run 61 after its sign-off run, whose database, GDS and SDC it matched; the
-top's views have not been written on this outline.
+run 61 after its sign-off run, whose database, GDS and SDC it matched, and
+`make handoff-ebu_top HANDOFF_THREADS=8` wrote the top's views of run 63
+after its sign-off run (`SIGNOFF OPEN`) in 7 minutes, their manifest
+checking. The top's views carry run 63's open items: its routing is not
+clean, and its timing rests on wires that detour round the unfinished
+middle of the column.
 
 ## Layout of the repository
 
