@@ -41,6 +41,7 @@ check-trunk-$(1):
 
 check-space-$(1):
 	$$(if $$(wildcard $$(or $$(CHECK_GDS),build/$(1)/6_final.gds)),,@echo "check_space: FAIL layout: no $$(or $$(CHECK_GDS),build/$(1)/6_final.gds)"; exit 1)
+	@mkdir -p $(CHECK_DIR)/$(1)
 	$$(call check_run,check-space-$(1),klayout -b -r tests/metal_space.drc -rd input=$$(or $$(CHECK_GDS),build/$(1)/6_final.gds) \
 	  -rd report=$(CHECK_DIR)/$(1)/metal_space.lyrdb -rd threads=$(CHECK_THREADS))
 

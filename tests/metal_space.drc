@@ -5,6 +5,10 @@
 if !$input || !File.exist?($input)
   raise "check_space: FAIL no layout #{$input}"
 end
+# the marker database is written at the end of the run, where a failed write does not fail the run
+if !$report || !File.directory?(File.dirname(File.expand_path($report)))
+  raise "check_space: FAIL no folder for the report #{$report}"
+end
 source($input)
 deep
 threads(($threads || "4").to_i)
