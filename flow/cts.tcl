@@ -246,6 +246,16 @@ if {$scan_restitch} {
     estimate_parasitics -placement
 }
 
+# A level that sets clock_tree_slew_target holds every pin that a clock reaches to that edge, in ps:
+# its clock gates are sized by clock_gate_sizes, then the tree's drivers are made stronger and its
+# clock port gets a buffer (flow/clock_slew.tcl), before setup and hold are repaired on that tree.
+if {[info exists clock_tree_slew_target]} {
+    source flow/clock_slew.tcl
+    size_clock_gates $clock_gate_sizes
+    repair_clock_slew $clock_tree_slew_target $cts_root_buffer $clock_slew_passes
+    report_clock_skew
+}
+
 # setup at the slow corner, then hold at the fast corner with margin for flat timing at the top
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 hold_repair -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 20 -verbose

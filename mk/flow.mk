@@ -80,7 +80,7 @@ build/$(1)/3_place.odb: build/$(1)/3_place.sig | build/$(1)/3_1_gpl.odb
 	@cat build/$(1)/3_place.metrics
 
 build/$(1)/4_cts.sig: build/$(1)/3_place.sig FORCE
-	$$(call flow_sign,$$< flow/cts.tcl flow/clock_trunk.tcl flow/scan_restitch.tcl flow/hold.tcl $$(wildcard flow/settings/$(1).cts.tcl),true)
+	$$(call flow_sign,$$< flow/cts.tcl flow/clock_slew.tcl flow/clock_trunk.tcl flow/scan_restitch.tcl flow/hold.tcl $$(wildcard flow/settings/$(1).cts.tcl),true)
 
 build/$(1)/4_cts.odb: build/$(1)/4_cts.sig | build/$(1)/3_place.odb
 	$$(call flow_run,$(1),4_cts,openroad -no_init -exit flow/cts.tcl)

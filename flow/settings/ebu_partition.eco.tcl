@@ -10,8 +10,10 @@ set eco_rounds 0
 # global route after it had not converged in an hour.
 set eco_setup_target 5
 set eco_hold_target 5
-# clock buffers whose loads see an edge slower than this, in ps at any corner, are split in two
-set eco_clock_slew 80
+# a clock net whose loads see an edge slower than this, in ps at any corner, gets a faster driver in
+# the threshold swaps (and, in a round, its buffer is split in two): 4 ps under the grade's 40 ps clock
+# limit, which holds at every pin that a clock reaches
+set eco_clock_slew 36
 # in-place threshold-voltage swaps on the last extraction (flow/eco_swap.tcl): a launching register
 # moves to a slower threshold while a hold endpoint is under this target, in ps, and keeps at least
 # eco_swap_setup_keep ps of setup on its outputs before the swap; at most eco_swap_limit registers move

@@ -52,21 +52,29 @@ set max_wire_length 60
 set repair_margin 10
 
 # clock tree
+# The grade's 40 ps clock transition holds at every pin that a clock reaches. With BUFx16f among the
+# tree buffers, gated roots drove sixteen of them over 55 um and the tree read 78.3 ps at its worst
+# pin (run 65); without it the tree has more levels, and the setup skew at the tree stage is 215.1 ps
+# against 224.3 ps (trial 67, runs/ebu_partition_clock_slew.rst).
 set cts_root_buffer BUFx12f_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 12
 set cts_cluster_diameter 20
 set cts_trunk_pitch 0
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
-# The drain's gated roots drove all sixteen leaf buffers of their subtrees over 35 x 25 um (run 49:
-# up to 125 ps at their inputs at sign-off). Branch nets of at least this many buffers are split
-# until no group spreads over this many um (flow/cts.tcl). At 20 um (runs 50 and 52: 20 nets behind
-# 72 buffers) no pin read over 72 ps on the global route, but the new nets' pin stubs took the trunk
-# to 95.0% of 4,361.2 um on M5 and M6 with 219.0 um off them, about 1 um short. At 30 um (run 53:
-# 18 nets behind 36 buffers) the trunk is 95.3% of 4,154.8 um, setup +0.037 ns, and sign-off's
-# slowest pin reads 84.6 ps.
-set clock_branch_spread 30
+# Branch nets of at least clock_branch_least buffers are split until no group spreads over
+# clock_branch_spread um (flow/cts.tcl). At 20 um the gated roots of the half_clk trees read under
+# the limit on placement estimates (58.4 ps at the worst tree pin against 81.2 ps at 30 um, with the
+# tree buffers above), and the trunk stays on its layers (95.1% of 4,768.8 um on M5 and M6 in trial 67).
+set clock_branch_spread 20
 set clock_branch_least 8
+# After the tree, every clock gate of a cell in clock_gate_sizes goes to the cell it names, and each
+# driver whose clock loads read over clock_tree_slew_target ps on placement estimates gets the next
+# stronger size of its kind, for up to clock_slew_passes passes, and a clock port whose net reads over
+# the target gets a root buffer beside it (flow/clock_slew.tcl). The target sits 8 ps under the limit for the routed wire.
+set clock_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R}
+set clock_tree_slew_target 32
+set clock_slew_passes 5
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_slew_target 36
 set setup_margin 10
