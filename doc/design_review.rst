@@ -182,10 +182,11 @@ those of ``signoff run --only bench`` on the committed RTL.
      - medium
      - The grade sets 40 ps on clock nets in the SDC at every corner.
      - ``make check-grade`` passes. Sign-off's clock slew item reads the
-       register clock pins (24.3 ps at the typical corner on partition run
-       61). ``make check-clock-slew-LEVEL`` reads every pin that a clock
-       reaches at each corner: on partition run 65 it fails, with 244 tree
-       pins over 40 ps at the slow corner, worst 78.3 ps (README, Known
+       register clock pins (26.5 ps at the typical corner on partition run
+       69). ``make check-clock-slew-LEVEL`` reads every pin that a clock
+       reaches at each corner: on partition run 69 it fails, with 16 tree
+       pins over 40 ps at the slow corner, worst 45.4 ps (run 65, before
+       the tree was built for the limit: 244, worst 78.3 ps; README, Known
        issues).
    * - R2-1
      - ``pool_tready`` stays low while bags keep completing. The chains fill,

@@ -169,8 +169,8 @@ because the port budgets count from the mean clock arrival at the registers.
 The grade limits the clock nets inside the block to a 40 ps transition, and
 the chip should deliver each clock with a transition no slower than that at
 the pin. The slowest register clock pin of the top reads 34.5 ps at the
-typical corner. Inside the partition, pins of the tree itself read up to
-78.3 ps at the slow corner (README, Known issues).
+typical corner. Inside the partition, 16 pins of the tree itself read over
+40 ps at the slow corner, up to 45.4 ps (run 69; README, Known issues).
 
 Resets and quiesce
 ------------------
@@ -325,9 +325,11 @@ Open items
 
 The block is not signed off. The measured figures in this chapter come from
 top run 63 and partition run 61, on the present outline, unless named
-otherwise. The partition's sign-off run (run 61) ends ``SIGNOFF PASS
-ebu_partition`` with 29 checks passed (setup +0.0355 ns, hold +0.0053 ns,
-slowest data pin 84.6 ps at the slow corner). The top's detailed route does
+otherwise. The partition's sign-off run of run 69, the flow's present
+partition with its clock tree built for the 40 ps limit at every tree pin,
+ends ``SIGNOFF PASS ebu_partition`` (setup +0.0331 ns, hold +0.0036 ns,
+slowest data pin 84.9 ps at the slow corner, 53.85 mW); the top of run 63
+rests on run 61's partition views. The top's detailed route does
 not converge in the middle of its column, where the miss queue's read-port
 selects fan out, so run 63 ends it after its iteration 2 with the router's
 24,761 violations kept, as a first pass to sign-off. Its sign-off run ends
@@ -360,7 +362,7 @@ Its open items stand in ``signoff/pending`` under the items that fail:
 
 The project's checks add two items of run 63. The top's clock trunk has
 77.5% of its ``clk`` wire (84.3% for ``hclk``) on M6 and M7 against 95%; the
-partition's trunk is at 95.3% on M5 and M6 (run 61). The flat timing of both
+partition's trunk is at 95.1% on M5 and M6 (run 69). The flat timing of both
 levels misses setup by 101.3 ps at the slow corner, the top's own miss above,
 and meets hold at the fast corner by 5.3 ps. The top's SDC sets margins of
 56 ps for setup and 21 ps for hold at the partitions' clock pins, measured at

@@ -185,6 +185,91 @@ The detailed route ended clean, and setup and hold on the final extraction
 equal run 65's. Trial 67 ran outside make on scratch copies of the scripts,
 and has neither GDS nor sign-off run; its 17 pins are inputs of the
 register tree's leaf-level buffers, a drain branch buffer and an SRAM's
-clock buffer. It is the base of the next flow change: these settings in the
-flow, the last pins repaired the same way, the partition rebuilt by make and
-signed off, and the top laid out on its views.
+clock buffer.
+
+Run 69: the tree for the limit in the flow
+------------------------------------------
+
+Trial 67's tree is now the flow's (``flow/settings/ebu_partition.tcl``,
+``flow/clock_slew.tcl``, called from ``flow/cts.tcl``), and the ECO stage's
+threshold swaps take every clock driver whose loads read over 36 ps in
+place of 80 ps (``flow/settings/ebu_partition.eco.tcl``). Run 69 is the
+partition rebuilt by ``make`` from run 65's synthesis at 8 threads; its
+placed database is byte for byte run 65's, since only tree settings changed
+in the level's settings file. The tree
+stage repeats trial 67: 20 branch nets split behind 72 buffers, 20 clock
+gates sized up, 22 drivers made stronger and one buffer beside the ``clk``
+port, after which 52 pins on 13 nets still read over 32 ps on placement
+estimates (worst 45.3 ps), their drivers at the largest size of their kind.
+The ECO stage moved nine clock drivers from LVT to SLVT, each worth 1 to
+5 ps at its loads.
+
+.. code-block:: text
+
+   stage        setup WNS   hold WNS   cells    clock pins over 40 ps (SS / TT / FF)
+   run 65       +0.037 ns   +0.005 ns  28,068   244 / 56 / 51, worst 78.3 ps
+   run 69       +0.033 ns   +0.004 ns  27,318   16 / 4 / 4, worst 45.4 ps
+
+   (final stage, own extraction)
+   check_clock_slew: FAIL clock slew in func at slow: 16 of 5006 pins over 40 ps, worst
+     clkbuf_branch_3/A 45.4 ps, clkbuf_4_8__f_clk_regs/A 43.9 ps, clkbuf_4_9__f_clk_regs/A 43.8 ps,
+     clkbuf_4_5__f_clk_regs/A 42.2 ps, clkbuf_macro_4_0/A 42.1 ps
+   check_clock_slew: FAIL clock slew in func at typical: 4 of 5006 pins over 40 ps, worst
+     clkbuf_4_8__f_clk_regs/A 42.5 ps
+   check_clock_slew: FAIL clock slew in func at fast: 4 of 5006 pins over 40 ps, worst
+     clkbuf_4_8__f_clk_regs/A 44.0 ps
+   (shift: the same counts and pins)
+
+The 16 pins at the slow corner lie on four nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - loads
+     - slowest pin
+   * - ``clknet_2_1_0_clk_regs``, register tree, level 2
+     - BUFx24, SLVT
+     - 4 leaf buffers and 6 SRAM clock buffers over 8 by 2 um
+     - 42.2 ps (all ten over 40 ps)
+   * - ``clknet_2_2_0_clk_regs``, register tree, level 2
+     - BUFx24, SLVT
+     - 4 leaf buffers over 3 by 3 um
+     - 43.9 ps
+   * - root of the ``g_bypass[1].half_clk`` tree
+     - BUFx12f, SLVT
+     - 4 branch buffers over 5 by 6 um
+     - 45.4 ps
+   * - ``clknet_3_6_0_held_clk``
+     - BUFx12f, SLVT
+     - 2 buffers
+     - 40.6 ps
+
+Each is a short net of the trunk, which the global route keeps on M5 and M6
+(``flow/clock_rules.tcl``). On the two register-tree nets, whose routed
+wire was read, every load is reached through a stack of four or five vias:
+``clknet_2_2_0_clk_regs`` has 1,559 ohms in 36 extracted
+resistors (40 to 141 ohms each) and 9.3 fF of wire for loads 3 to 6 um from
+its driver, whose own output reads 18.6 ps. The fast corner reads as slow
+as the slow one (44.0 against 43.9 ps), so the wire sets the edge. The
+drivers of the two register-tree nets are at the largest buffer and the
+fastest threshold, so sizing cannot take them further; a split or a lower
+layer for these nets would move the arrivals of a quarter of the registers
+or the trunk's share (95.1% against 95.0%). They stay as known misses.
+
+Run 69's trunk is 95.1% of 4,768.8 um on M5 and M6, its SLVT share 1.3%,
+``make check-space-ebu_partition`` passes on its GDS (717,126 M1 shapes),
+and its floorplan and scan shift checks pass. Its sign-off run (sign-off
+1.6d, 3 jobs, with ``--record`` since cell area and wire length moved by
+more than 2%) ends:
+
+.. code-block:: text
+
+   SIGNOFF PASS ebu_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.033119 hold_slack_ns=0.003623 power_mw=53.852 cell_area_um2=3849.7 wire_length_um=1.9542e+05
+   electrical slew/func/SS: 0 pins over; worst _21703_/A2 0.08493 ns (at most 0.09)
+   clocks slew/func/TT: 26.538 ps (at most 40), bypass_values[55]$_DFF_P_/CLK; 0 of 4040 pins over
+   ir drop/VDD 0.53243 %, drop/VSS 0.54943 % (at most 0.75)
+
+``runs/ebu_partition_final_run69.png`` is run 69's final layout.

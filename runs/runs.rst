@@ -789,12 +789,22 @@ paths.
      - 3,969 (57.2%, tree stage)
      - ``ebu_partition_clock_slew.rst``
    * - 67
-     - partition from run 65's placement, trial outside make: tree buffers BUFx4 to BUFx12f, branch nets split from 20 um, clock gates ICGx2, a buffer beside the ``clk`` port, stronger clock drivers to 32 ps; not yet in the flow
+     - partition from run 65's placement, trial outside make: tree buffers BUFx4 to BUFx12f, branch nets split from 20 um, clock gates ICGx2, a buffer beside the ``clk`` port, stronger clock drivers to 32 ps; put in the flow as run 69
      - final (no GDS, no sign-off run); clock slew at every clock pin: 17 pins over 40 ps at SS (worst 47.7 ps), 4 at TT, 4 at FF
      - +0.035 (own extraction)
      - 0
      - +0.006
      - 0
      - 0 (router)
+     - 3,939 (57.0%)
+     - ``ebu_partition_clock_slew.rst``
+   * - 69
+     - partition by make from run 65's synthesis, 8 threads: trial 67's tree in the flow (tree buffers BUFx4 to BUFx12f, branch nets split from 20 um, clock gates ICGx2, clock drivers sized to 32 ps, a buffer beside ``clk``) and the ECO's threshold swaps on clock drivers over 36 ps
+     - final and GDS; sign-off run: PASS (with ``--record``, 28 passed); own checks: clock slew at every clock pin fails (16 pins over 40 ps at SS, worst 45.4 ps; 4 at TT, 4 at FF), metal spacing over the whole die, trunk 95.1%, SLVT 1.3%, floorplan and scan shift pass
+     - +0.0331
+     - 0
+     - +0.0036
+     - 0
+     - 0 (router, DRC, LVS clean)
      - 3,939 (57.0%)
      - ``ebu_partition_clock_slew.rst``

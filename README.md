@@ -8,9 +8,9 @@ port, and pools every bag in FP32 across four identical `ebu_partition`
 instances under `ebu_top`, each owning 16 of a row's 64 dimensions. Pooled
 vectors leave on a 512-bit AXI4-Stream, and configuration is a 32-bit
 AHB-Lite slave. The target is ASAP7 at 800 MHz for a seven-year long-life
-grade. The design is not signed off: the partition passes sign-off (runs 61 and 65),
-though its clock tree's own pins break the grade's clock slew limit, which
-sign-off does not read (section Known issues), and the top's sign-off run on the present outline (run 63) ends `SIGNOFF OPEN
+grade. The design is not signed off: the partition passes sign-off (run 69),
+though 16 pins of its clock tree read over the grade's 40 ps clock slew
+limit, which sign-off does not read there (section Known issues), and the top's sign-off run on the present outline (run 63) ends `SIGNOFF OPEN
 ebu_top`, with every item that fails listed in `signoff/pending`. The top's
 detailed route does not converge in the middle of the top column, where the
 miss queue's read ports fan out, so its routing, DRC and LVS stay open, and
@@ -27,27 +27,26 @@ the specification's 90,500 um2).
 
 ## Targets and results
 
-Partition figures are from run 61, whose sign-off run repeats run 54's to the
-last digit. Top layout figures are from run 63's sign-off run, on a route that
+Partition figures are from run 69 and its sign-off run. Top layout figures are from run 63's sign-off run, on a route that
 ended after its iteration 2 with the router's violations kept, so the top's
 timing, slew and drop figures are those of an unfinished route.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.0355 ns; top -0.101 ns on 741 endpoints (open), -0.030 ns at its global route | sign-off, runs 61 and 63 |
-| hold at FF | met | partition +0.0053 ns; top +0.0077 ns | sign-off, runs 61 and 63 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns | partition +0.0331 ns; top -0.101 ns on 741 endpoints (open), -0.030 ns at its global route | sign-off, runs 69 and 63 |
+| hold at FF | met | partition +0.0036 ns; top +0.0077 ns | sign-off, runs 69 and 63 |
 | sustained throughput | at least 125 rows per 1,000 cycles, 240 with four lanes | 246 | bench `test=workload` |
 | one-sample bags | at least 125 | 201 (two-sample bags 241) | bench `test=single` |
 | hit latency | at most 16 cycles | 15 with four lanes | `make latency` |
-| partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 52.4% placed, 57.6% routed | run 61 |
+| partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 52.4% placed, 57.0% routed | run 69 |
 | top size | at most 54,000 cells synthesized | 50,793 at flow synthesis (estimate 18,000) | runs 62 and 63 |
-| outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 434.280 x 216.00 um, 2.01 to 1 (93,804 um2, over the goal: open) | `make check-floorplan`, runs 61 and 63 |
-| DRC, LVS, antennas, routing | clean | partition clean, and no metal gap under its layer's spacing over the whole die; top not clean (open): 27,834 routing rule markers and 5,141 shorts, 3,243 DRC markers in the windows drawn, 1,001 LVS shorts, from the unfinished route, and M1 and M3 gaps under 18 nm outside them (known issue) | sign-off, runs 61 and 63; `make check-space-LEVEL`, run 65 |
-| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.545% VDD, 0.499% VSS; top 2.498% VDD and 2.547% VSS at the middles of `u_part1` and `u_part2`, where sign-off draws each partition's current (open); the project's `make check-ir-ebu_top`, with that current at the partitions' landings, 2.50% and 2.18% at a tag SRAM (open) | sign-off and own check, runs 61 and 63 |
-| clock slew and port registers | 40 ps; port registers within 5% of the period of the mean | partition register clock pins met, worst 24.3 ps at TT, but the tree's own pins are not: 244 over 40 ps at SS, worst 78.3 ps (known issue); top register clock pins met, one port register 64.5 ps from the mean at SS against 62.5 ps (open) | sign-off, runs 61 and 63; `make check-clock-slew-LEVEL`, run 65 |
-| data slew | 90 ps | partition met, worst 84.6 ps at SS; top 131 pins over at SS, worst 146 ps (open) | sign-off, runs 61 and 63 |
-| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 95.3%; top 77.5% (clk) and 84.3% (hclk) (open) | `make check-trunk-LEVEL`, runs 61 and 63 |
-| SLVT share | at most 28% | partition 1.3%, top 14.6% | `make check-vt-LEVEL`, runs 61 and 63 |
+| outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 434.280 x 216.00 um, 2.01 to 1 (93,804 um2, over the goal: open) | `make check-floorplan`, runs 69 and 63 |
+| DRC, LVS, antennas, routing | clean | partition clean, and no metal gap under its layer's spacing over the whole die; top not clean (open): 27,834 routing rule markers and 5,141 shorts, 3,243 DRC markers in the windows drawn, 1,001 LVS shorts, from the unfinished route, and M1 and M3 gaps under 18 nm outside them (known issue) | sign-off, runs 69 and 63; `make check-space-LEVEL`, run 69 |
+| static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.532% VDD, 0.549% VSS; top 2.498% VDD and 2.547% VSS at the middles of `u_part1` and `u_part2`, where sign-off draws each partition's current (open); the project's `make check-ir-ebu_top`, with that current at the partitions' landings, 2.50% and 2.18% at a tag SRAM (open) | sign-off and own check, runs 69 and 63 |
+| clock slew and port registers | 40 ps; port registers within 5% of the period of the mean | partition register clock pins met, worst 26.5 ps at TT, but not all of the tree's own pins: 16 over 40 ps at SS, worst 45.4 ps (known issue); top register clock pins met, one port register 64.5 ps from the mean at SS against 62.5 ps (open) | sign-off, runs 69 and 63; `make check-clock-slew-LEVEL`, run 69 |
+| data slew | 90 ps | partition met, worst 84.9 ps at SS; top 131 pins over at SS, worst 146 ps (open) | sign-off, runs 69 and 63 |
+| trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 95.1%; top 77.5% (clk) and 84.3% (hclk) (open) | `make check-trunk-LEVEL`, runs 69 and 63 |
+| SLVT share | at most 28% | partition 1.3%, top 14.6% | `make check-vt-LEVEL`, runs 69 and 63 |
 | coverage | 90% of lines and branches | partition 100% and 100%, top 98.7% and 98.0% | `signoff run --only coverage` |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff run --only mutants` |
 | mutants caught, top | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors cannot change a port (chapter Testbench) | `signoff run --only mutants` |
@@ -64,13 +63,14 @@ Specification, section RTL freeze), which lists the three changes that
 followed it and the report or failing bench step behind each.
 
 The partition is routed clean to GDS and signed off: `SIGNOFF PASS
-ebu_partition: 29 passed` (run 61, repeated to the last digit by run 65 on
-an empty build folder: setup +0.0355 ns, hold +0.0053 ns,
-slowest data pin 84.6 ps at SS, static drop 0.545% and 0.499%, routing, DRC,
-LVS, clocks, power 54.28 mW). Its clock trunk is at 95.3% on M5 and M6, SLVT
-1.3%, and its floorplan and scan shift checks pass. Its clock slew check
-fails: 244 pins of the tree itself read over 40 ps at SS (section Known
-issues).
+ebu_partition` (run 69, built by `make` with the clock tree for the 40 ps
+limit at every tree pin: setup +0.0331 ns, hold +0.0036 ns, slowest data pin
+84.9 ps at SS, slowest register clock pin 26.5 ps at TT, static drop 0.532%
+and 0.549%, routing, DRC, LVS, clocks, power 53.85 mW). Its clock trunk is
+at 95.1% on M5 and M6, SLVT 1.3%, and its floorplan and scan shift checks
+pass. Its clock slew check fails on 16 pins of the tree itself, worst
+45.4 ps at SS (section Known issues); run 65, the tree before, had 244 over,
+worst 78.3 ps.
 
 The top's constraints set 91 ps of setup and 31 ps of hold uncertainty on the
 checks clocked at the partitions' clock pins: the clock's 35 ps and 10 ps
@@ -138,9 +138,9 @@ given.
 | --- | --- | --- | --- |
 | `ebu_top` M1.S.1 | two M1 edges closer than 18 nm | seen in run 63's GDS at (20.044, 65.781) and (76.636, 84.141) um; the whole die not yet measured | `make check-space-ebu_top` |
 | `ebu_top` M3.S.1 | two M3 edges closer than 18 nm | seen in run 63's GDS at (19.953, 71.844), (4.024, 113.114), (68.825, 176.867), (75.393, 156.702) and (68.825, 143.910) um; the whole die not yet measured | `make check-space-ebu_top` |
-| `ebu_partition:electrical:slew/func/SS`, `slew/shift/SS` | tree pins over the SDC's 40 ps clock-path limit at the slow corner | 244 of 4,970 clock pins, worst `clkbuf_4_1_0_u_slice.g_bypass[1].half_clk/A` 78.3 ps (run 65) | `make check-clock-slew-ebu_partition` |
-| `ebu_partition:electrical:slew/func/TT`, `slew/shift/TT` | the same at the typical corner | 56 pins, worst `clkbuf_4_10_0_u_slice.g_bypass[0].half_clk/A` 68.1 ps (run 65) | `make check-clock-slew-ebu_partition` |
-| `ebu_partition:electrical:slew/func/FF`, `slew/shift/FF` | the same at the fast corner | 51 pins, worst `clkbuf_4_14__f_clk_regs/A` and `clkbuf_macro_11_0/A` 69.2 ps (run 65) | `make check-clock-slew-ebu_partition` |
+| `ebu_partition:electrical:slew/func/SS`, `slew/shift/SS` | tree pins over the SDC's 40 ps clock-path limit at the slow corner | 16 of 5,006 clock pins on four nets, worst `clkbuf_branch_3/A` 45.4 ps (run 69) | `make check-clock-slew-ebu_partition` |
+| `ebu_partition:electrical:slew/func/TT`, `slew/shift/TT` | the same at the typical corner | 4 pins, worst `clkbuf_4_8__f_clk_regs/A` 42.5 ps (run 69) | `make check-clock-slew-ebu_partition` |
+| `ebu_partition:electrical:slew/func/FF`, `slew/shift/FF` | the same at the fast corner | 4 pins, worst `clkbuf_4_8__f_clk_regs/A` 44.0 ps (run 69) | `make check-clock-slew-ebu_partition` |
 
 The kit's deck drops an M1 to M3 spacing marker that touches an edge
 shorter than 36 nm, such as a wire's end, and sign-off runs it on a sample
@@ -148,8 +148,8 @@ of windows of a large die. `make check-space-LEVEL` measures every gap of
 the level's GDS on M1 to M9 against the layer's smallest spacing, over the
 whole die, and `make check-space-cases` holds it to a layout with known
 gaps (`tests/cases/space_cases.py`), on which the deck itself reports none
-of the three M1 and M3 gaps. The check passes on partition run 65's GDS
-(719,698 M1 shapes). The top's gaps lie in the column, whose detailed route
+of the three M1 and M3 gaps. The check passes on partition run 69's GDS
+(717,126 M1 shapes). The top's gaps lie in the column, whose detailed route
 is unfinished; the check has not yet run on a top GDS, since run 63's
 database was not kept and the top has not been laid out again since.
 
@@ -157,20 +157,21 @@ Sign-off's clock slew item reads the register clock pins. The grade's limit
 holds on every clock net, and `make check-clock-slew-LEVEL` reads every
 input pin that a clock reaches, tree buffers and clock gates included, on
 the final database with the flow's extraction, one corner and one mode a
-session. On partition run 65 the slow pins are the inputs of buffers driven
-by the gated roots of the two `half_clk` trees (a BUFx12f driving sixteen
-BUFx16f over 55 um), by the register tree's upper levels (up to twelve
-buffers over 20 to 54 um), by the drain's branch buffers, by the ICGx1 clock
-gates and by the `clk` port's driving cell (48.1 ps). Repairs of the built
-tree that size, split or buffer these nets were tried and not kept: each
-that met the limit moved the partition's hold, which is closed with about
-4,700 hold buffers at the tree stage, beyond what the later stages repair
-(runs/ebu_partition_clock_slew.rst). A tree built for the limit, with no
-BUFx16f, a finer split of branch nets, stronger clock gates and drivers and
-a buffer beside the `clk` port, routed clean with run 65's setup and hold
-and left 17 pins over 40 ps at SS (worst 47.7 ps), 4 at TT and 4 at FF
-(trial 67, outside the flow and not signed off). The check has not yet run on the top,
-for the same reason as the spacing check.
+session. The partition's tree is built for that limit: the tree builder's
+buffers up to BUFx12f, branch nets split from 20 um, clock gates one size up, each slow
+clock driver made stronger on placement estimates, a buffer beside the
+`clk` port (`flow/clock_slew.tcl`), and the ECO stage's threshold swaps on
+clock drivers whose loads read over 36 ps. In run 69 that left 16 pins over
+40 ps at SS, on four short nets of the trunk: two of the register tree's
+second level (BUFx24 drivers at SLVT, the largest and fastest, with loads
+3 to 8 um away), the root of one `half_clk` tree and one net of the
+`held_clk` tree. On the two register-tree nets, whose wire was read, each
+load is reached through a stack of four or five vias from M5 and M6, and
+at the fast corner the worst pin reads as slow as at the slow one, so the
+wire sets the edge (runs/ebu_partition_clock_slew.rst). Splitting these
+nets or routing them lower would move the arrival of a quarter of the
+registers or the trunk's share, which is 95.1% against 95.0%; neither was
+tried.
 
 ## Hand-off views
 
