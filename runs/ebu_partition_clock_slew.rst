@@ -272,4 +272,6 @@ more than 2%) ends:
    clocks slew/func/TT: 26.538 ps (at most 40), bypass_values[55]$_DFF_P_/CLK; 0 of 4040 pins over
    ir drop/VDD 0.53243 %, drop/VSS 0.54943 % (at most 0.75)
 
+A second sign-off run on the same database, without ``--record``, ends
+``SIGNOFF PASS ebu_partition: 29 passed`` with the same figures.
 ``runs/ebu_partition_final_run69.png`` is run 69's final layout.

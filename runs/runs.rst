@@ -800,7 +800,7 @@ paths.
      - ``ebu_partition_clock_slew.rst``
    * - 69
      - partition by make from run 65's synthesis, 8 threads: trial 67's tree in the flow (tree buffers BUFx4 to BUFx12f, branch nets split from 20 um, clock gates ICGx2, clock drivers sized to 32 ps, a buffer beside ``clk``) and the ECO's threshold swaps on clock drivers over 36 ps
-     - final and GDS; sign-off run: PASS (with ``--record``, 28 passed); own checks: clock slew at every clock pin fails (16 pins over 40 ps at SS, worst 45.4 ps; 4 at TT, 4 at FF), metal spacing over the whole die, trunk 95.1%, SLVT 1.3%, floorplan and scan shift pass
+     - final and GDS; sign-off run: PASS (29 passed; the run before it with ``--record``); own checks: clock slew at every clock pin fails (16 pins over 40 ps at SS, worst 45.4 ps; 4 at TT, 4 at FF), metal spacing over the whole die, trunk 95.1%, SLVT 1.3%, floorplan and scan shift pass
      - +0.0331
      - 0
      - +0.0036

@@ -63,7 +63,7 @@ Specification, section RTL freeze), which lists the three changes that
 followed it and the report or failing bench step behind each.
 
 The partition is routed clean to GDS and signed off: `SIGNOFF PASS
-ebu_partition` (run 69, built by `make` with the clock tree for the 40 ps
+ebu_partition: 29 passed` (run 69, built by `make` with the clock tree for the 40 ps
 limit at every tree pin: setup +0.0331 ns, hold +0.0036 ns, slowest data pin
 84.9 ps at SS, slowest register clock pin 26.5 ps at TT, static drop 0.532%
 and 0.549%, routing, DRC, LVS, clocks, power 53.85 mW). Its clock trunk is
