@@ -344,7 +344,10 @@ Its open items stand in ``signoff/pending`` under the items that fail:
 
 - The route: 27,834 routing rule markers and 5,141 shorts, 3,243 DRC markers
   in the windows that the deck drew and 1,001 LVS shorts, VDD to VSS among
-  them.
+  them. Over the whole die, the project's ``make check-space-ebu_top`` finds
+  gaps under the layer's spacing on M1 to M7 of run 68's GDS (run 63's
+  flow, laid out again), each at a violation that the router reports
+  (README, Known issues).
 - Setup missed by 0.101 ns at the slow corner in ``func`` on 741 endpoints
   (TNS -20.7 ns), from the miss queue into the ingress head's ``act_tag``
   and ``read_id`` registers, whose wires cross the unfinished middle of the

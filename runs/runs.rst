@@ -798,6 +798,16 @@ paths.
      - 0 (router)
      - 3,939 (57.0%)
      - ``ebu_partition_clock_slew.rst``
+   * - 68
+     - top by make at commit 9174e91 (run 63's flow) on run 65's partition views, in a build folder of its own, 8 threads, run 63's database not having been kept
+     - final and GDS with 24,761 routing violations kept, every stage's figures equal to run 63's; no sign-off run; own checks: metal spacing over the whole die fails on M1 to M7 (28 M1, 628 M2, 2,409 M3 gaps, all at the router's violations), clock slew at every clock pin fails (503 pins over 40 ps at SS, worst 108.5 ps)
+     - -0.101
+     - -20.698
+     - +0.008
+     - 0
+     - 24,761 after iteration 2 (not finished)
+     - 13,085 (76.3%)
+     - ``ebu_top_space.rst``
    * - 69
      - partition by make from run 65's synthesis, 8 threads: trial 67's tree in the flow (tree buffers BUFx4 to BUFx12f, branch nets split from 20 um, clock gates ICGx2, clock drivers sized to 32 ps, a buffer beside ``clk``) and the ECO's threshold swaps on clock drivers over 36 ps
      - final and GDS; sign-off run: PASS (29 passed; the run before it with ``--record``); own checks: clock slew at every clock pin fails (16 pins over 40 ps at SS, worst 45.4 ps; 4 at TT, 4 at FF), metal spacing over the whole die, trunk 95.1%, SLVT 1.3%, floorplan and scan shift pass

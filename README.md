@@ -41,9 +41,9 @@ timing, slew and drop figures are those of an unfinished route.
 | partition size | about 23,000 cells at 52% | 18,154 cells at synthesis, 52.4% placed, 57.0% routed | run 69 |
 | top size | at most 54,000 cells synthesized | 50,793 at flow synthesis (estimate 18,000) | runs 62 and 63 |
 | outline | about 2:1, long side north; partition at most 13,800 um2, die at most 90,500 um2 | partition 136.08 x 100.44 um (13,668 um2); die 434.280 x 216.00 um, 2.01 to 1 (93,804 um2, over the goal: open) | `make check-floorplan`, runs 69 and 63 |
-| DRC, LVS, antennas, routing | clean | partition clean, and no metal gap under its layer's spacing over the whole die; top not clean (open): 27,834 routing rule markers and 5,141 shorts, 3,243 DRC markers in the windows drawn, 1,001 LVS shorts, from the unfinished route, and M1 and M3 gaps under 18 nm outside them (known issue) | sign-off, runs 69 and 63; `make check-space-LEVEL`, run 69 |
+| DRC, LVS, antennas, routing | clean | partition clean, and no metal gap under its layer's spacing over the whole die; top not clean (open): 27,834 routing rule markers and 5,141 shorts, 3,243 DRC markers in the windows drawn, 1,001 LVS shorts, from the unfinished route, and over the whole die gaps under the spacing on M1 to M7, all at the router's own violations (known issue) | sign-off, runs 69 and 63; `make check-space-LEVEL`, runs 69 and 68 |
 | static IR drop | 0.75% partition, 2.25% top, 3% in all | partition 0.532% VDD, 0.549% VSS; top 2.498% VDD and 2.547% VSS at the middles of `u_part1` and `u_part2`, where sign-off draws each partition's current (open); the project's `make check-ir-ebu_top`, with that current at the partitions' landings, 2.50% and 2.18% at a tag SRAM (open) | sign-off and own check, runs 69 and 63 |
-| clock slew and port registers | 40 ps; port registers within 5% of the period of the mean | partition register clock pins met, worst 26.5 ps at TT, but not all of the tree's own pins: 16 over 40 ps at SS, worst 45.4 ps (known issue); top register clock pins met, one port register 64.5 ps from the mean at SS against 62.5 ps (open) | sign-off, runs 69 and 63; `make check-clock-slew-LEVEL`, run 69 |
+| clock slew and port registers | 40 ps; port registers within 5% of the period of the mean | partition register clock pins met, worst 26.5 ps at TT, but not all of the tree's own pins: 16 over 40 ps at SS, worst 45.4 ps (known issue); top register clock pins met, but 503 pins of its clock network over 40 ps at SS, worst 108.5 ps (known issue), and one port register 64.5 ps from the mean at SS against 62.5 ps (open) | sign-off, runs 69 and 63; `make check-clock-slew-LEVEL`, runs 69 and 68 |
 | data slew | 90 ps | partition met, worst 84.9 ps at SS; top 131 pins over at SS, worst 146 ps (open) | sign-off, runs 69 and 63 |
 | trunk layers | at least 95% on M5 and M6 (partition), M6 and M7 (top) | partition 95.1%; top 77.5% (clk) and 84.3% (hclk) (open) | `make check-trunk-LEVEL`, runs 69 and 63 |
 | SLVT share | at most 28% | partition 1.3%, top 14.6% | `make check-vt-LEVEL`, runs 69 and 63 |
@@ -136,8 +136,13 @@ given.
 
 | item | fault | figure | check |
 | --- | --- | --- | --- |
-| `ebu_top` M1.S.1 | two M1 edges closer than 18 nm | seen in run 63's GDS at (20.044, 65.781) and (76.636, 84.141) um; the whole die not yet measured | `make check-space-ebu_top` |
-| `ebu_top` M3.S.1 | two M3 edges closer than 18 nm | seen in run 63's GDS at (19.953, 71.844), (4.024, 113.114), (68.825, 176.867), (75.393, 156.702) and (68.825, 143.910) um; the whole die not yet measured | `make check-space-ebu_top` |
+| `ebu_top` M1.S.1 | two M1 edges closer than 18 nm | 28 gaps over the whole die, all in the column, the first at (20.078, 65.780) and (76.636, 84.140) um (run 68) | `make check-space-ebu_top` |
+| `ebu_top` M2.S.1 | two M2 edges closer than 18 nm | 628 gaps, 621 of their markers in the column and 7 in the channel (run 68) | `make check-space-ebu_top` |
+| `ebu_top` M3.S.1 | two M3 edges closer than 18 nm | 2,409 gaps, 4,137 of their 4,197 markers in the column, 42 in the channel and 18 in the east strip (run 68) | `make check-space-ebu_top` |
+| `ebu_top` M4 to M7 spacing | edges closer than 24 nm (M4, M5) or 32 nm (M6, M7) | 529, 197, 54 and 8 gaps, outside the windows that sign-off's DRC item draws as well as inside them (run 68) | `make check-space-ebu_top` |
+| `ebu_top:electrical:slew/func/SS`, `slew/shift/SS`, at clock pins | pins of the top's clock network over the SDC's 40 ps clock-path limit | 503 of 15,596, worst `clock_trunk_0/A` 108.5 ps, then the column's leaf buffers up to 89.2 ps (run 68) | `make check-clock-slew-ebu_top` |
+| `ebu_top:electrical:slew/func/TT`, `slew/shift/TT`, at clock pins | the same at the typical corner | 55, worst `clock_trunk_0/A` 105.5 ps (run 68) | `make check-clock-slew-ebu_top` |
+| `ebu_top:electrical:slew/func/FF`, `slew/shift/FF`, at clock pins | the same at the fast corner | 45, worst `clock_trunk_0/A` 105.2 ps (run 68) | `make check-clock-slew-ebu_top` |
 | `ebu_partition:electrical:slew/func/SS`, `slew/shift/SS` | tree pins over the SDC's 40 ps clock-path limit at the slow corner | 16 of 5,006 clock pins on four nets, worst `clkbuf_branch_3/A` 45.4 ps (run 69) | `make check-clock-slew-ebu_partition` |
 | `ebu_partition:electrical:slew/func/TT`, `slew/shift/TT` | the same at the typical corner | 4 pins, worst `clkbuf_4_8__f_clk_regs/A` 42.5 ps (run 69) | `make check-clock-slew-ebu_partition` |
 | `ebu_partition:electrical:slew/func/FF`, `slew/shift/FF` | the same at the fast corner | 4 pins, worst `clkbuf_4_8__f_clk_regs/A` 44.0 ps (run 69) | `make check-clock-slew-ebu_partition` |
@@ -149,9 +154,13 @@ the level's GDS on M1 to M9 against the layer's smallest spacing, over the
 whole die, and `make check-space-cases` holds it to a layout with known
 gaps (`tests/cases/space_cases.py`), on which the deck itself reports none
 of the three M1 and M3 gaps. The check passes on partition run 69's GDS
-(717,126 M1 shapes). The top's gaps lie in the column, whose detailed route
-is unfinished; the check has not yet run on a top GDS, since run 63's
-database was not kept and the top has not been laid out again since.
+(717,126 M1 shapes). Run 68 is the top laid out again by `make` with run
+63's flow on run 65's partition views, and it repeats run 63's figures at
+every stage. On its GDS the check finds gaps on M1 to M7 (table above), and
+the centre of every marker lies within 0.05 um of a violation that the
+detailed router reports; none lies inside a partition. They are the
+unfinished route's, whose violations stand open in `signoff/pending`
+(runs/ebu_top_space.rst).
 
 Sign-off's clock slew item reads the register clock pins. The grade's limit
 holds on every clock net, and `make check-clock-slew-LEVEL` reads every
@@ -171,7 +180,11 @@ at the fast corner the worst pin reads as slow as at the slow one, so the
 wire sets the edge (runs/ebu_partition_clock_slew.rst). Splitting these
 nets or routing them lower would move the arrival of a quarter of the
 registers or the trunk's share, which is 95.1% against 95.0%; neither was
-tried.
+tried. The top's tree is not built for the limit: on run 68 its worst clock
+pin is the input of the trunk's first buffer, driven from the `clk` port
+through the SDC's driving cell (108.5 ps at SS), and sign-off's electrical
+item reads that pin only against the 90 ps data limit (open in
+`signoff/pending`). The partition's repair has not been tried on the top.
 
 ## Hand-off views
 
