@@ -98,8 +98,8 @@ off. Fewer read ports in the miss queue, an RTL change, is the untried cause
 fix.
 
 Run 63's sign-off run ends `SIGNOFF OPEN ebu_top`, its figures recorded in
-`runs/signoff.csv`. Run 68 laid the top out again with run 63's flow on the
-same partition views and repeats run 63's figures at every stage; the
+`runs/signoff.csv`. Run 68 laid the top out again with run 63's flow on run
+65's partition views (run 61's flow, rebuilt) and repeats run 63's figures at every stage; the
 project's spacing and clock slew checks on it are in section Known issues.
 The top has not yet been laid out on the views of partition run 69, whose
 tree changed after run 68.
